@@ -1,0 +1,67 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who received only the requirements and the plan. Each finding came with
+a failing case. The table keeps the result and names the test or run that
+covers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A context alone at the top priority issues five loads in five cycles. With loads tracked from their LOAD event, all five reads find a free entry, the fifth load gets none, and a later read of its register returns the old value without a miss. ``lw x10`` followed by ``addi x10`` passes the rd check and the late return overwrites the newer value.
+     - High
+     - A load's read allocates its entry, and CANCEL frees the entry of a load cancelled after its read.
+     - Bench run ``test=loads``: five back-to-back loads of one context, and a load followed by a write to its register
+   * - 2
+     - A read of x5 misses in cycle 20, the return for x5 clears the entry in cycle 23, and MISS arrives in cycle 24. The context waits for a return that has already come and never wakes.
+     - High
+     - A park is applied against the scoreboard as it stands in the cycle it is written, and a clear in that cycle counts as returned.
+     - Bench run ``test=park_sweep``: the return swept from two cycles before to four after a MISS and a LOAD; the pipeline model of the model checking
+   * - 3
+     - ARM for context 9 with address A and a snoop to A arrive in one cycle. The snoop is compared with the old address while the ARM is on its way, and the ARM then clears the flag, so a later WAIT parks on a doorbell that has already rung.
+     - High
+     - Each snoop is also compared with every ARM in flight, and a set wins over a clear in the same cycle.
+     - Bench run ``test=monitor_sweep``: the snoop swept from three cycles before to three after its ARM; the no-lost-wakeup invariant of the message model
+   * - 4
+     - The load-return bound left out the wake, the selection and the issue, which gives operands in cycle 8 against a limit of 6.
+     - High
+     - The wake is decoded from the registered return in cycle 1, the selection is in cycle 2, the issue with its resume PC in cycle 3, the read in cycle 4 and the operands in cycle 6. The pipeline's share is stated beside the figure.
+     - Bench run ``test=latency`` (figure ``load_return_cycles``); placed timing of the operand read path at SS
+   * - 5
+     - A read of x5 in cycle 14 and a writeback of x5 in cycle 15 are seen by neither side: the operands carry the old value and nothing forwards the new one.
+     - Medium
+     - The operands of a read accepted in cycle k include every writeback accepted up to cycle k+1.
+     - Bench run ``test=bypass``: a writeback in the read's cycle and in the next one
+   * - 6
+     - A toggle handshake breaks on a reset of one domain alone: a ring reset makes the core see a new request and write zero to address 0, and a core reset replays the last write.
+     - High
+     - A four-phase handshake whose idle state is the reset state on both sides. The ring node sees the core's reset, a request the core has acknowledged completes and one it has not is answered with an error, and the core takes no request after its reset until it has seen the request low.
+     - Bench run ``test=resets``: each reset alone during a configuration write, and an access in the first cycle after each reset ends; the crossings check
+   * - 7
+     - Five returns are queued when ``rst_n`` asserts alone. The queue is cleared without credit pulses, so the sender is short five credits for good and contexts that load park forever.
+     - Medium
+     - The sender's credit count is reset by the same ``rst_n``, the block grants its eight credits as pulses after the reset, and snoops are ignored in reset.
+     - Bench run ``test=resets``: a core reset with returns queued, the credits counted afterwards, and a return in the first cycle it may be sent
+   * - 8
+     - At 80 contexts the six-bit context fields cannot name contexts 64 to 79 and the floorplan holds eight banks. At 56 contexts the numbers 56 to 63 select a bank that does not exist.
+     - Medium
+     - Context fields are clog2 of the context count wide, the tag is five bits wider, an out-of-range context selects nothing with a stated outcome, and the floorplan holds 7 to 10 banks.
+     - Synthesis at 56, 64, 72 and 80 contexts (the sizing record in runs/); an out-of-range test only when the chosen count is 56 or 72
+   * - 9
+     - The locked cell count allows three times the estimate, so a netlist of 150,000 cells would pass the size check.
+     - Medium
+     - Not changed. The entry is a ceiling set at twice the estimate, because synthesis settings alone move the count by half. The sizing step sets the context count nearest 50,000 cells, and the outline joins the limits as a die-area goal at RTL freeze.
+     - The first synthesis count in runs/ and the die-area goal
+   * - 10
+     - A 25 um bank leaves an 8.3 um channel of 278 um2 for 85 um2 of flops, 55 um2 of muxes and up to 105 um2 of hold buffers, with 420 macro pins landing in it.
+     - Medium
+     - A channel of at least 14 um (banks about 31 um wide), and the keep-out centre moved to 45% of the width so that two bank columns fit west of it.
+     - The layout check of the channel width, channel utilization at placement, and zero global-route overflow
