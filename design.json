@@ -22,24 +22,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "gneiss_ctx_tb",
-    "files": ["tb/ctx_ref_model.sv", "tb/gneiss_ctx_tb.sv"],
+    "files": [
+      "tb/ctx_ref_model.sv",
+      "tb/gneiss_ctx_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=loads",
+      "+test=park",
+      "+test=snoop",
+      "+test=core_reset",
+      "+test=ring",
+      "+test=arbiter",
+      "+test=backpressure",
+      "+test=contention +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/ctx_ref_model.sv",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["sdc/gneiss_ctx_func.sdc"]},
-  "goal": {"figure": "bench_select_permille", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Computation Is Fast, Use THREADLET! Efficient Threading for μs-Scale Computing via OS/Hardware Co-Design"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "sdc/gneiss_ctx_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_select_permille",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Computation Is Fast, Use THREADLET! Efficient Threading for μs-Scale Computing via OS/Hardware Co-Design"
+    ]
+  }
 }
