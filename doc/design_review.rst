@@ -24,12 +24,12 @@ covers each finding.
      - A read of x5 misses in cycle 20, the return for x5 clears the entry in cycle 23, and MISS arrives in cycle 24. The context waits for a return that has already come and never wakes.
      - High
      - A park is applied against the scoreboard as it stands in the cycle it is written, and a clear in that cycle counts as returned.
-     - Bench run ``test=park_sweep``: the return swept from two cycles before to four after a MISS and a LOAD; the pipeline model of the model checking
+     - Bench run ``test=park``: the return swept from two cycles before to four after a MISS and a LOAD; the pipeline model of the model checking
    * - 3
      - ARM for context 9 with address A and a snoop to A arrive in one cycle. The snoop is compared with the old address while the ARM is on its way, and the ARM then clears the flag, so a later WAIT parks on a doorbell that has already rung.
      - High
      - Each snoop is also compared with every ARM in flight, and a set wins over a clear in the same cycle.
-     - Bench run ``test=monitor_sweep``: the snoop swept from three cycles before to three after its ARM; the no-lost-wakeup invariant of the message model
+     - Bench run ``test=snoop``: the snoop swept from three cycles before to three after its ARM; the no-lost-wakeup invariant of the message model
    * - 4
      - The load-return bound left out the wake, the selection and the issue, which gives operands in cycle 8 against a limit of 6.
      - High
@@ -39,17 +39,17 @@ covers each finding.
      - A read of x5 in cycle 14 and a writeback of x5 in cycle 15 are seen by neither side: the operands carry the old value and nothing forwards the new one.
      - Medium
      - The operands of a read accepted in cycle k include every writeback accepted up to cycle k+1.
-     - Bench run ``test=bypass``: a writeback in the read's cycle and in the next one
+     - Bench run ``test=loads``: a writeback in the read's cycle and in the next one
    * - 6
      - A toggle handshake breaks on a reset of one domain alone: a ring reset makes the core see a new request and write zero to address 0, and a core reset replays the last write.
      - High
      - A four-phase handshake whose idle state is the reset state on both sides. The ring node sees the core's reset, a request the core has acknowledged completes and one it has not is answered with an error, and the core takes no request after its reset until it has seen the request low.
-     - Bench run ``test=resets``: each reset alone during a configuration write, and an access in the first cycle after each reset ends; the crossings check
+     - Bench runs ``test=ring`` (ring reset alone during a configuration write) and ``test=core_reset`` (core reset alone), each with an access in the first cycle after the reset ends; the crossings check
    * - 7
      - Five returns are queued when ``rst_n`` asserts alone. The queue is cleared without credit pulses, so the sender is short five credits for good and contexts that load park forever.
      - Medium
      - The sender's credit count is reset by the same ``rst_n``, the block grants its eight credits as pulses after the reset, and snoops are ignored in reset.
-     - Bench run ``test=resets``: a core reset with returns queued, the credits counted afterwards, and a return in the first cycle it may be sent
+     - Bench run ``test=core_reset``: a core reset with returns queued, the credits counted afterwards, and a return in the first cycle it may be sent
    * - 8
      - At 80 contexts the six-bit context fields cannot name contexts 64 to 79 and the floorplan holds eight banks. At 56 contexts the numbers 56 to 63 select a bank that does not exist.
      - Medium
@@ -59,9 +59,9 @@ covers each finding.
      - The locked cell count allows three times the estimate, so a netlist of 150,000 cells would pass the size check.
      - Medium
      - Not changed. The entry is a ceiling set at twice the estimate, because synthesis settings alone move the count by half. The sizing step sets the context count nearest 50,000 cells, and the outline joins the limits as a die-area goal at RTL freeze.
-     - The first synthesis count in runs/ and the die-area goal
+     - The first synthesis count in runs/ (sizing record); the die-area goal joins the limits at RTL freeze
    * - 10
      - A 25 um bank leaves an 8.3 um channel of 278 um2 for 85 um2 of flops, 55 um2 of muxes and up to 105 um2 of hold buffers, with 420 macro pins landing in it.
      - Medium
      - A channel of at least 14 um (banks about 31 um wide), and the keep-out centre moved to 45% of the width so that two bank columns fit west of it.
-     - The layout check of the channel width, channel utilization at placement, and zero global-route overflow
+     - The layout check of the channel width (14.05 um) and the channel utilization at placement (27 to 52%); zero global-route overflow is still to be shown

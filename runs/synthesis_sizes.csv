@@ -1,5 +1,5 @@
 contexts,cells,logic_cells,flops,cell_area_um2,macros
-56,45055,40859,7600,5947.9,15
-64,51415,46759,8547,6763.3,17
-72,56946,51676,9506,7562.9,19
-80,62208,56546,10453,8290.2,21
+56,49474,45272,7600,6183.0,15
+64,55709,50945,8547,6960.4,17
+72,61963,56621,9506,7755.6,19
+80,68126,62293,10453,8525.7,21
