@@ -344,7 +344,9 @@ rd is not x0, allocates an entry for rd, which the check of a read in cycle
 k+1 sees. A load to x0 allocates nothing, and its return is dropped.
 
 On a miss the pipeline cancels the instruction and sends MISS with its PC and
-the register that missed (rd when the scoreboard is full).
+the register that missed (rd when the scoreboard is full). rd is checked on
+every read, so an instruction without a destination register must be sent
+with rd = x0.
 
 Writeback
 ~~~~~~~~~
@@ -414,7 +416,11 @@ eight-entry queue, in arrival order. In the cycle in which it enters the
 write buffer the scoreboard entry of its tag clears and a context parked on
 it wakes, so the context can be selected in the next cycle. A return whose
 tag has no outstanding entry, or whose context is out of range, is dropped
-and its credit returned.
+in its turn at the head of the queue and its credit returned. Writebacks take
+the write port ahead of the write buffer, so a bank that receives a writeback
+in every cycle does not drain, and once its buffer is full the queue waits
+behind the return at its head. Returns then wait until some cycle without a
+writeback to that bank, and no bound is given for that wait.
 
 Without contention the resumed context's operands reach the port six cycles
 after its return: return at the port (cycle 0), entry into the write buffer
@@ -429,7 +435,8 @@ Each context has an armed address, an armed flag and a triggered flag. None
 is armed after the core reset. ARM writes the address, sets armed and clears
 triggered. A snoop whose address equals the armed address of an armed
 context sets its triggered flag. WAIT parks the context unless its triggered
-flag is set. A waiting context becomes eligible three cycles after the
+flag is set, and leaves the flag as it is, so after a trigger no WAIT parks
+until the next ARM. A waiting context becomes eligible three cycles after the
 snoop that triggers it is accepted (snoop in cycle s, eligible in s+3).
 
 A snoop accepted in cycle s triggers an ARM accepted in cycle a whenever
@@ -482,12 +489,14 @@ Collisions
      - The event writes first. The ring write lands in the next cycle in which no event writes, and its value remains.
    * - Ring read of the park store and a selection
      - The ring read takes the read port, and no selection is made in that cycle.
+   * - Ring read and event write of the park store of one context in one cycle
+     - The ring read returns the word from before the event.
    * - Selection and YIELD or STOP of the selected context
      - The selection stands. A STOP takes effect at the end of cycle p+1, and a YIELD then moves the pointer.
    * - Ring enable and STOP of one context in one cycle
      - The STOP wins and the context stays disabled.
    * - Ring write of a context's control while it is selected
-     - The selection stands; the new priority and quota apply from the next cycle.
+     - The selection stands, and the new priority applies from the next cycle. A new quota leaves the current count alone and takes effect at the next reload.
 
 Configuration registers
 -----------------------
