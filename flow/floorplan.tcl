@@ -161,7 +161,7 @@ set columns [concat $columns [lrange $east_columns end-[expr {$used_east - 1}] e
 
 set slot 0
 foreach index [lsort -integer [dict keys $banks]] {
-  set pair [lsort -dictionary [dict get $banks $index]]
+  set pair [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $banks $index]]
   set x [lindex $columns [expr {$slot / $deep}]]
   set y [expr {$top_y - ($slot % $deep) * $row_pitch}]
   place_macro -macro_name [[lindex $pair 0] getName] -location [list [um $x] [um $y]] -orientation MY -exact
