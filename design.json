@@ -64,7 +64,9 @@
       "+test=ring",
       "+test=arbiter",
       "+test=backpressure",
-      "+test=contention +seed=2"
+      "+test=contention +seed=2",
+      "+test=monitor",
+      "+test=buffers +fill=8"
     ],
     "timescale": "1ns/1ps"
   },

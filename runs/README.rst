@@ -50,5 +50,16 @@ no global routing has been run, so there is no overflow or DRC figure yet.
      - 12,730
      - first_placement.rst
 
+   * - P4
+     - 8af54d4 (threads 8)
+     - placement
+     - -1.9
+     - -3.0
+     - not run
+     - not run
+     - not run
+     - 12,738
+     - first_placement.rst
+
 Synthesis sizes are in synthesis_sizes.csv and sizing.rst. The files
-place_*.txt are excerpts of run P3, and place.png is its layout.
+place_*.txt are excerpts of run P4, and place.png is its layout.

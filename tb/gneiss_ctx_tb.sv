@@ -1326,6 +1326,39 @@ module gneiss_ctx_tb;
       expect_true(value[15:0] == 0, $sformatf("control written during core reset reads %h", value));
       expect_true(count_issues(30, now - 30, now) == 0, "context enabled by a write cut by reset");
     end
+
+    // core reset shorter than two ring periods under a pending request
+    for (int trial = 0; trial < 8; trial++) begin
+      realtime released_at;
+      realtime answered_at;
+      logic [31:0] answer;
+      bit answer_error;
+      ring_write(12'h21d, 32'h0d0d_0000 + trial);
+      wait_cycles(20);
+      fork
+        begin
+          ring_access(1, 12'h21d, 32'h0e0e_0000 + trial, answer, answer_error, 0);
+          answered_at = $realtime;
+        end
+        begin
+          wait (ring_slots.size() > 0);
+          wait (ring_slots.size() == 0);
+          #(22.0 + 2.5 * trial);
+          @(negedge clk);
+          rst_n <= 0;
+          wait_cycles(3);
+          rst_n <= 1;
+          released_at = $realtime;
+        end
+      join
+      $display("short reset trial %0d: error %0d, answer %0.1f ns after release", trial, answer_error, answered_at - released_at);
+      while (pipe_read_ready !== 1'b1)
+        @(negedge clk);
+      wait_cycles(40);
+      ring_read(12'h21d, value);
+      expect_true(value == 32'h0d0d_0000 + trial || value == 32'h0e0e_0000 + trial,
+        $sformatf("park store after a short reset holds %h", value));
+    end
   endtask
 
   // ring node
@@ -1577,6 +1610,197 @@ module gneiss_ctx_tb;
     expect_true(model.returns_entered > 100, "too few returns");
   endtask
 
+  // address monitor of every context
+  function automatic logic [31:0] armed_address(int round, int c);
+    return 32'h0070_0000 + round * 32'h0001_0000 + c * 32'h40;
+  endfunction
+
+  task automatic expect_silence(longint first, longint last, string label);
+    int total;
+    total = 0;
+    for (longint t = first; t <= last; t++)
+      if (issue_log_cycle[t % LOG] == t)
+        total++;
+    expect_true(total == 0, $sformatf("%s: %0d issues while every context waits", label, total));
+  endtask
+
+  task automatic test_monitor();
+    int contexts [$];
+    int priority_levels [$];
+    int quotas [$];
+    int sample [9] = '{0, 5, 13, 22, 37, 44, 48, 59, 63};
+    longint a;
+    longint s;
+    longint w;
+    longint wake_cycle [CONTEXTS];
+    logic [31:0] value;
+    auto_read = 0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      contexts.push_back(c);
+      priority_levels.push_back(0);
+      quotas.push_back(1);
+      ring_write(12'h200 + c, 32'h2000_0000 + c * 32'h100);
+    end
+    set_levels(contexts, priority_levels, quotas);
+    for (int c = 0; c < CONTEXTS; c++)
+      ring_write(12'h100 + c, control_word(1, 0, 1));
+    wait_cycles(20);
+
+    // arm every context, then park every context
+    for (int c = 0; c < CONTEXTS; c++)
+      push_event(now + 1 + c, c, ARM, 0, 0, armed_address(0, c));
+    wait_cycles(CONTEXTS + 4);
+    for (int c = 0; c < CONTEXTS; c++)
+      push_event(now + 1 + c, c, WAIT, 0, 32'h2100_0000 + c * 4, armed_address(0, c));
+    wait_cycles(CONTEXTS + 8);
+    expect_silence(now - 4, now - 1, "after WAIT");
+
+    // wake one context at a time, then trigger before WAIT, then park it again
+    for (int c = 0; c < CONTEXTS; c++) begin
+      s = now + 2;
+      push_snoop(s, armed_address(0, c) ^ 32'h4);
+      push_snoop(s + 1, armed_address(0, c) ^ (32'h1 << (12 + c % 20)));
+      wait_cycles(10);
+      expect_silence(s + 3, now - 1, $sformatf("snoop near the address of context %0d", c));
+      s = now + 2;
+      push_snoop(s, armed_address(0, c));
+      wait_cycles(8);
+      expect_resume_issue(c, s + 4, 32'h2100_0000 + c * 4, $sformatf("snoop wakes context %0d", c));
+
+      a = now + 2;
+      push_event(a, c, ARM, 0, 0, armed_address(1, c));
+      push_snoop(a + 2, armed_address(1, c));
+      w = a + 4;
+      push_event(w, c, WAIT, 0, 32'h2200_0000 + c * 4, armed_address(1, c));
+      wait_cycles(12);
+      expect_resume_issue(c, w + 3, 32'h2200_0000 + c * 4, $sformatf("WAIT of context %0d after its trigger", c));
+
+      push_event(now + 1, c, ARM, 0, 0, armed_address(2, c));
+      push_event(now + 2, c, WAIT, 0, 32'h2300_0000 + c * 4, armed_address(2, c));
+      wait_cycles(10);
+      expect_silence(now - 4, now - 1, $sformatf("context %0d parked again", c));
+    end
+
+    // every address survived the ARMs of the other contexts
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      wake_cycle[c] = now + 2;
+      push_snoop(wake_cycle[c], armed_address(2, c));
+      wait_cycles(2);
+    end
+    wait_cycles(3 * CONTEXTS);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      longint first;
+      first = first_issue(c, wake_cycle[c] + 3, now);
+      expect_true(first > 0, $sformatf("context %0d not woken by its last address", c));
+      if (first > 0)
+        expect_resume_issue(c, first, 32'h2300_0000 + c * 4, "final wake");
+    end
+
+    // park store contents through the ring
+    foreach (sample[i]) begin
+      ring_read(12'h200 + sample[i], value);
+      expect_true(value == 32'h2300_0000 + sample[i] * 4, $sformatf("CTX_PC of context %0d reads %h", sample[i], value));
+      ring_read(12'h300 + sample[i], value);
+      expect_true(value == armed_address(2, sample[i]), $sformatf("CTX_RECORD of context %0d reads %h", sample[i], value));
+    end
+    hold_ready_low = 1;
+    wait_cycles(6);
+    foreach (sample[i]) begin
+      ring_read(12'h300 + sample[i], value);
+      expect_true(value == armed_address(2, sample[i]), $sformatf("CTX_RECORD of context %0d reads %h while idle", sample[i], value));
+      ring_read(12'h200 + sample[i], value);
+      expect_true(value == 32'h2300_0000 + sample[i] * 4, $sformatf("CTX_PC of context %0d reads %h while idle", sample[i], value));
+    end
+    hold_ready_low = 0;
+
+    // round robin over all contexts at each level
+    for (int level = 3; level >= 0; level--) begin
+      int wrong;
+      for (int c = 0; c < CONTEXTS; c++)
+        push_event(now + 1 + c, c, ARM, 0, 0, armed_address(3 + level, c));
+      wait_cycles(CONTEXTS + 4);
+      for (int c = 0; c < CONTEXTS; c++)
+        push_event(now + 1 + c, c, WAIT, 0, 32'h2500_0000 + c * 4, armed_address(3 + level, c));
+      wait_cycles(CONTEXTS + 8);
+      expect_silence(now - 4, now - 1, $sformatf("parked for level %0d", level));
+      for (int c = 0; c < CONTEXTS; c++)
+        ring_write(12'h100 + c, control_word(1, level, 1 + level));
+      for (int c = 0; c < CONTEXTS; c++)
+        push_snoop(now + 1 + c, armed_address(3 + level, c));
+      wait_cycles(CONTEXTS + 200);
+      wrong = 0;
+      for (longint t = now - 2 * CONTEXTS; t < now; t++)
+        if (issue_log_cycle[t % LOG] != t || issue_log_context[t % LOG] != (issue_log_context[(t - 1) % LOG] + 1) % CONTEXTS)
+          wrong++;
+      expect_true(wrong == 0, $sformatf("round robin over every context at level %0d broken %0d times", level, wrong));
+    end
+  endtask
+
+  // return queue and write buffers filled behind a writeback flood
+  task automatic test_buffers();
+    logic [31:0] loaded [CONTEXTS][8];
+    logic [31:0] value;
+    longint k;
+    int fill;
+    fill = 4;
+    void'($value$plusargs("fill=%d", fill));
+    auto_read = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int bank = 0; bank < CONTEXTS / 8; bank++) begin
+        int base;
+        int pair;
+        int offset;
+        base = 8 * bank;
+        pair = base + 6;
+        offset = 2 * ((round + bank) % 2);
+        wait_quiet(10);
+        k = now + 2;
+
+        // writebacks hold the bank write port for the whole round
+        for (int i = 0; i < 90; i++)
+          push_writeback(k + i, base + (i + round) % 8, 31, $urandom);
+
+        // two returns to one register meet in the write buffer, and the rest wait in the queue
+        loaded[pair][3] = $urandom;
+        push_read(k, pair, 0, 0, 3, 1);
+        push_return(k + 6, pair, 3, $urandom);
+        for (int i = 0; i < fill; i++) begin
+          int c;
+          int r;
+          c = base + i % 6;
+          r = 1 + i / 6 + offset;
+          loaded[c][r] = $urandom;
+          if (i == 9)
+            push_read(k + 10, pair, 0, 0, 3, 1);
+          push_read(k + 1 + i + (i >= 9 ? 3 : 0), c, 0, 0, r, 1);
+          push_return(k + 22 + i, c, r, loaded[c][r]);
+        end
+        if (fill <= 9)
+          push_read(k + 10, pair, 0, 0, 3, 1);
+        push_return(k + 14, pair, 3, loaded[pair][3]);
+        push_read(k + 20, pair, 3, 3, 0, 0);
+        wait_cycles(30);
+        expect_operands(k + 20, 0, loaded[pair][3], 1, loaded[pair][3], 1,
+          $sformatf("second return to one register, bank %0d", bank));
+        wait_quiet(20);
+
+        // every value after the drain
+        k = now + 2;
+        for (int i = 0; i < fill; i++)
+          push_read(k + i, base + i % 6, 1 + i / 6 + offset, 0, 0, 0);
+        push_read(k + fill, pair, 0, 3, 0, 0);
+        wait_cycles(fill + 8);
+        for (int i = 0; i < fill; i++)
+          expect_operands(k + i, 0, loaded[base + i % 6][1 + i / 6 + offset], 1, 0, 1,
+            $sformatf("return to context %0d x%0d after the queue drained", base + i % 6, 1 + i / 6 + offset));
+        expect_operands(k + fill, 0, 0, 1, loaded[pair][3], 1, $sformatf("later return holds, context %0d", pair));
+      end
+    end
+    ring_read(12'h000, value);
+    expect_true(value == 32'h0000_0840, $sformatf("INFO reads %h", value));
+    expect_true(model.returns_entered >= 3 * 8 * (fill + 2), "too few returns entered the write buffers");
+  endtask
+
   // sustained mixed workload
   task automatic test_workload();
     longint window_start;
@@ -1693,6 +1917,8 @@ module gneiss_ctx_tb;
       "arbiter": test_arbiter();
       "backpressure": test_backpressure();
       "contention": test_contention();
+      "monitor": test_monitor();
+      "buffers": test_buffers();
       default: begin
         $display("unknown test %s", test_name);
         $display("BENCH FAIL");
