@@ -12,7 +12,9 @@ from one run to the next::
   > Macro bank\[0\].u_bank.u_macro_rs1.u_ram placed. Bounding box (1.080um, 97.200um) ... Orientation MY
 
 Commit 8af54d4 sorts them by name, and run P4 repeats it from the floorplan
-on. The table gives P4, which the README quotes.
+on. A clean checkout of commit 5fed41a, run as CI runs it (21 minutes),
+placed it again at exactly WNS -1.9 ps and TNS -3.0 ps. The table gives P4,
+which the README quotes.
 
 .. list-table::
    :header-rows: 1
