@@ -51,7 +51,7 @@ Clocks, resets and test
    * - ``rst_n``
      - in
      - 1
-     - Core reset, active low, asynchronous assertion, released through a synchronizer
+     - Core reset, active low, asynchronous, synchronized to ``clk`` on both edges
    * - ``ring_clk``
      - in
      - 1
@@ -59,7 +59,7 @@ Clocks, resets and test
    * - ``ring_rst_n``
      - in
      - 1
-     - Ring reset, active low, asynchronous assertion, released through a synchronizer
+     - Ring reset, active low, asynchronous, synchronized to ``ring_clk`` on both edges
    * - ``scan_en``
      - in
      - 1
@@ -78,9 +78,13 @@ Clocks, resets and test
      - Scan chain outputs; 0 until the chains are stitched in the layout
 
 Both clocks must run while their reset is asserted, because every register
-other than a reset synchronizer is reset synchronously. The reset of a domain
-takes effect at most three edges of that domain's clock after the pin falls,
-and ends two to three edges after the pin rises.
+other than a reset synchronizer is reset synchronously. Each reset pin passes
+a two-flop synchronizer in its own domain on both edges, so the reset of a
+domain takes effect two to three edges of that domain's clock after the pin
+falls and ends two to three edges after the pin rises. Every register of a
+domain therefore enters and leaves reset on one clock edge, and the reset
+net is timed like any other path. A reset pulse must last at least three
+edges of its domain's clock.
 
 Issue channel (out)
 ~~~~~~~~~~~~~~~~~~~
@@ -315,14 +319,21 @@ made and held behind the offer, and selection resumes once both are taken.
 
 ``pipe_issue_resume`` is 1 on the first issue of a context after its resume
 flag was set, and that issue carries the resume PC from the park store. The
-flag is set by LOAD, MISS, WAIT and STOP and by the ring enabling a context.
+flag is set by every LOAD, MISS, WAIT and STOP, whether or not the event parks
+the context, and by the ring enabling a context.
 It is cleared when the context is selected. An event applied in the cycle of
 the selection leaves it set, and that offer carries the flag as it was before
 the event. On other issues the pipeline continues the context at its own PC.
-After the pipeline sends LOAD, MISS, WAIT or STOP for a context, it discards
+After the pipeline sends LOAD, MISS, WAIT or STOP for an instruction, it
+cancels every younger instruction of that context that it has already taken
+from the issue channel. A cancelled instruction sends no event, except CANCEL
+for a load that allocated a scoreboard entry. The pipeline then discards
 every issue of that context until one arrives with ``pipe_issue_resume`` set,
 because an offer made before the event may be held behind a low ready and
-taken after the event has been applied.
+taken after the event has been applied. The context thus restarts at the
+event's PC, and no instruction after it has run or is lost. For example, a
+load at 0x100 followed by two adds that read its destination sends LOAD with
+PC 0x104, both adds are cancelled, and the context resumes at 0x104.
 
 Read and operands
 ~~~~~~~~~~~~~~~~~
@@ -343,8 +354,9 @@ are in use. A read with ``pipe_read_load`` set that does not miss, and whose
 rd is not x0, allocates an entry for rd, which the check of a read in cycle
 k+1 sees. A load to x0 allocates nothing, and its return is dropped.
 
-On a miss the pipeline cancels the instruction and sends MISS with its PC and
-the register that missed (rd when the scoreboard is full). rd is checked on
+On a miss the pipeline cancels the instruction and every younger one of its
+context, and sends MISS with its PC and the register that missed (rd when the
+scoreboard is full). rd is checked on
 every read, so an instruction without a destination register must be sent
 with rd = x0.
 
@@ -398,18 +410,23 @@ release a park that waits for a free entry. A MISS on a full scoreboard counts
 an allocation made in cycle p+1. A WAIT with no address armed parks the
 context until an ARM and a matching snoop. A park whose
 load has already returned leaves the context eligible, and its resume flag
-is still set, so the context restarts at the event's PC. A context parked by
-several events wakes when all of their loads have returned, and the last
-event's PC is its resume PC. LOAD, MISS, WAIT and STOP write the event's PC
+is still set, so the context restarts at the event's PC. Under the cancel rule of
+the issue channel a context sends at most one of these events between two
+resume issues. Should several arrive, the context wakes when all of their
+loads have returned, and the last event's PC is its resume PC. LOAD, MISS, WAIT and STOP write the event's PC
 into the resume PC and ``pipe_event_addr`` into the park record of the
 context.
 
 Load returns
 ------------
 
-The sender starts with no credits. After the core reset ends the block
-grants eight credits as eight ``lret_credit`` pulses, and afterwards one
-credit for every return that leaves the return queue. A return is accepted at
+The sender starts with no credits. The block grants eight credits as eight
+``lret_credit`` pulses in the 32nd to 39th cycles after the core reset ends
+(the first cycle with ``pipe_read_ready`` high is cycle 0, so the pulses are
+in cycles 32 to 39), and afterwards one credit for every return that leaves
+the return queue. The sender shares ``rst_n`` but has its own synchronizer
+and reset path, and it must be out of reset and counting credits by cycle 32.
+A pulse seen by a sender still in reset is lost until the next reset. A return is accepted at
 the port in cycle r and enters the bank's write buffer in cycle r+1 when the
 queue ahead of it is empty and the buffer has room; otherwise it waits in the
 eight-entry queue, in arrival order. In the cycle in which it enters the
@@ -554,6 +571,10 @@ to a read-only register is ignored and answered without ``error``.
 The request crosses to ``clk`` as a four-phase handshake. Address, data and
 direction are held in ``ring_clk`` registers while the request is high, and
 the read data is held in ``clk`` registers while the acknowledge is high.
+The response registers have no reset and change only when the core takes a
+request or answers a stale one, so a core reset that clears the acknowledge
+while the node is still sampling it leaves the read data intact, and the
+node returns the value read.
 Each level passes a two-flop synchronizer. A write takes effect in the core
 before the acknowledge rises.
 
@@ -571,7 +592,7 @@ A core reset clears the configuration, the scoreboard, the monitor, the
 return queue and the write buffers, and disables every context. The register
 file and the park store keep their contents. The load-return sender's credit
 count is reset by the same ``rst_n``, so no return can be lost to the reset,
-and the block grants eight credits after it. The ring node sees the core's
+and the block grants eight credits 32 cycles after it. The ring node sees the core's
 reset through a synchronized copy of ``rst_n``. During a core reset it keeps
 passing frames and answers requests for ``NODE_ID`` with ``error``. A request
 that it has already handed over and seen acknowledged completes normally. A

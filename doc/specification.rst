@@ -148,9 +148,10 @@ synchronizers that receive into the ring domain. The two clocks are
 asynchronous.
 
 Clock gates are ICG cells behind ``ctx_clock_gate``, with the test enable on
-``scan_en``. Both resets are asserted asynchronously at the reset
-synchronizer and released through two stages. Every other register is reset
-synchronously, because the kit's scan flops have no asynchronous reset. Under
+``scan_en``. Each reset pin passes a two-flop synchronizer on both edges,
+so every register of a domain enters and leaves reset on one edge of its own
+clock and the reset nets are timed. Every register is reset synchronously,
+because the kit's scan flops have no asynchronous reset. Under
 ``test_mode`` the reset synchronizers pass the reset pins straight through.
 
 Configuration requests cross from ``ring_clk`` to ``clk`` as a four-phase

@@ -22,9 +22,10 @@ foreach clock {clk ring_clk} {
     dict set domain [sta::sta_to_db_inst $cell] $clock
   }
 }
+# the reset synchronizers sample their pin on both edges and stay out of the chains
 set reset_registers {}
-foreach pin [all_registers -async_pins] {
-  dict set reset_registers [sta::sta_to_db_inst [$pin instance]] 1
+foreach cell [get_cells -hierarchical *reset_sync*] {
+  dict set reset_registers [sta::sta_to_db_inst $cell] 1
 }
 
 set captures {}
@@ -75,12 +76,11 @@ dict for {capture cell} $captures {
 # scan flops
 # SDFHx* has only QN, like the DFFHQNx* it replaces, so every flop keeps its polarity and the
 # chains invert at each stage. SI stays open until the chains are stitched after global placement.
-# The reset synchronizers are DFFASRHQNx1, which has no scan twin, so they are left alone.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {![regsub {^DFFHQN} $name SDFH twin] || [dict exists $first_stages $inst]} {
+  if {![regsub {^DFFHQN} $name SDFH twin] || [dict exists $first_stages $inst] || [dict exists $reset_registers $inst]} {
     continue
   }
   set inst_name [$inst getName]

@@ -8,14 +8,11 @@ module ctx_reset_sync (
   reg first_stage;
   reg second_stage;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first_stage <= 1'b1;
-      second_stage <= 1'b1;
-    end else begin
-      first_stage <= 1'b0;
-      second_stage <= first_stage;
-    end
+  // Both edges of the pin are synchronized, so every register of the domain
+  // enters reset on one clock edge and the reset net is timed from there.
+  always @(posedge clk) begin
+    first_stage <= !rst_n;
+    second_stage <= first_stage;
   end
 
   // test mode hands the pin straight to the domain so that scan controls the reset

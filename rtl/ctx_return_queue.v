@@ -1,4 +1,5 @@
 module ctx_return_queue #(
+  parameter CONTEXTS = 64,
   parameter CW = 6
 ) (
   input clk,
@@ -9,6 +10,7 @@ module ctx_return_queue #(
   output reg lret_credit,
   output reg head_valid,
   output reg [CW+4:0] head_tag,
+  output reg [CONTEXTS-1:0] head_hot,
   output reg [31:0] head_data,
   input head_take
 );
@@ -18,8 +20,8 @@ module ctx_return_queue #(
 localparam DEPTH = 7;
 localparam TAG_WIDTH = CW + 5;
 
-reg [TAG_WIDTH*DEPTH-1:0] store_tag;
-reg [32*DEPTH-1:0] store_data;
+wire [TAG_WIDTH*DEPTH-1:0] store_tag;
+wire [32*DEPTH-1:0] store_data;
 reg [2:0] read_pointer;
 reg [2:0] write_pointer;
 reg [2:0] count;
@@ -49,15 +51,43 @@ always @(posedge clk) begin
   end
 end
 
+// The head's context is also kept one-hot, so that the scoreboard looks the
+// head up with an AND-OR instead of a 64-way mux behind a buffered select.
+// Out-of-range contexts decode to zero.
+wire [CW-1:0] next_context = pop ? store_tag[TAG_WIDTH*read_pointer+5 +: CW] : lret_tag[CW+4:5];
+
+genvar row;
+generate
+  for (row = 0; row < CONTEXTS; row = row + 1) begin : hot
+    localparam [CW-1:0] NUMBER = row;
+
+    always @(posedge clk) begin
+      if (head_free)
+        head_hot[row] <= next_context == NUMBER;
+    end
+  end
+endgenerate
+
 // store
 // the free entry at the write pointer takes the pins in every cycle, so
 // lret_valid only moves the pointer and stays off the load enables
-always @(posedge clk) begin
-  if (~store_full) begin
-    store_tag[TAG_WIDTH*write_pointer +: TAG_WIDTH] <= lret_tag;
-    store_data[32*write_pointer +: 32] <= lret_data;
+genvar entry;
+generate
+  for (entry = 0; entry < DEPTH; entry = entry + 1) begin : slot
+    reg [TAG_WIDTH-1:0] tag;
+    reg [31:0] data;
+
+    always @(posedge clk) begin
+      if (~store_full & (write_pointer == entry)) begin
+        tag <= lret_tag;
+        data <= lret_data;
+      end
+    end
+
+    assign store_tag[TAG_WIDTH*entry +: TAG_WIDTH] = tag;
+    assign store_data[32*entry +: 32] = data;
   end
-end
+endgenerate
 
 always @(posedge clk) begin
   if (reset) begin
@@ -77,13 +107,22 @@ always @(posedge clk) begin
 end
 
 // credits
+// The eight credits after a reset start in cycle 32, so that a sender whose
+// own reset synchronizer releases some cycles later still sees every pulse.
+reg [4:0] credit_wait;
+wire credits_open = &credit_wait;
+wire grant = credits_open & (credits_owed != 4'd0);
+
 always @(posedge clk) begin
   if (reset) begin
+    credit_wait <= 5'd0;
     credits_owed <= 4'd8;
     lret_credit <= 1'b0;
   end else begin
-    lret_credit <= head_take | (credits_owed != 4'd0);
-    if (~head_take & (credits_owed != 4'd0))
+    if (~credits_open)
+      credit_wait <= credit_wait + 5'd1;
+    lret_credit <= head_take | grant;
+    if (~head_take & grant)
       credits_owed <= credits_owed - 4'd1;
   end
 end

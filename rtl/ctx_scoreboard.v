@@ -15,6 +15,7 @@ module ctx_scoreboard #(
 
   input head_valid,
   input [CW+4:0] head_tag,
+  input [CONTEXTS-1:0] head_hot,
   output head_take,
   input [CONTEXTS/8-1:0] return_room,
   output [CONTEXTS/8-1:0] return_write,
@@ -70,40 +71,40 @@ module ctx_scoreboard #(
   // return match
   wire [CW-1:0] head_context = head_tag[CW+4:5];
   wire [4:0] head_register = head_tag[4:0];
-  wire [3:0] head_valid_entries = valid_table[4*head_context+:4];
-  wire [19:0] head_registers = register_table[20*head_context+:20];
+  reg [3:0] head_valid_entries;
+  reg [19:0] head_registers;
   wire [3:0] head_hit;
-  wire [(1<<(CW-3))-1:0] room_table;
+  wire [BANKS-1:0] head_bank;
+  integer row;
+
+  always @(*) begin
+    head_valid_entries = 4'd0;
+    head_registers = 20'd0;
+    for (row = 0; row < N; row = row + 1) begin
+      head_valid_entries = head_valid_entries | (valid_table[4*row+:4] & {4{head_hot[row]}});
+      head_registers = head_registers | (register_table[20*row+:20] & {20{head_hot[row]}});
+    end
+  end
 
   generate
     for (j = 0; j < 4; j = j + 1) begin : head_entry
       assign head_hit[j] = head_valid_entries[j] & (head_registers[5*j+4:5*j] == head_register);
     end
 
-    for (j = 0; j < (1 << (CW - 3)); j = j + 1) begin : room_entry
-      if (j < BANKS) begin : present
-        assign room_table[j] = return_room[j];
-      end else begin : absent
-        assign room_table[j] = 1'b0;
-      end
+    for (j = 0; j < BANKS; j = j + 1) begin : head_bank_decode
+      assign head_bank[j] = |head_hot[8*j+7:8*j];
     end
   endgenerate
 
   wire head_known = |head_hit;
-  wire head_room = room_table[head_context[CW-1:3]];
+  wire head_room = |(return_room & head_bank);
   wire head_enter = head_valid & head_known & head_room;
   wire head_clear = head_valid & head_room;
 
   // a return with no entry is dropped and still frees its queue slot
   assign head_take = head_valid & (~head_known | head_room);
 
-  generate
-    for (j = 0; j < BANKS; j = j + 1) begin : bank_write
-      localparam [CW-4:0] NUMBER = j;
-
-      assign return_write[j] = head_enter & (head_context[CW-1:3] == NUMBER);
-    end
-  endgenerate
+  assign return_write = {BANKS{head_enter}} & head_bank;
 
   // event against its context
   wire event_park = event_q_valid & ((event_q_kind == LOAD) | (event_q_kind == MISS));
@@ -149,7 +150,7 @@ module ctx_scoreboard #(
       reg parked_flag;
 
       wire read_here = read_q_context == NUMBER;
-      wire head_here = head_context == NUMBER;
+      wire head_here = head_hot[i];
       wire event_here = event_q_context == NUMBER;
 
       wire [3:0] clear = ({4{head_clear & head_here}} & head_hit) | ({4{event_cancel & event_here}} & event_hit);

@@ -248,10 +248,11 @@ module gneiss_ctx (
   // load returns
   wire head_valid;
   wire [CW+4:0] head_tag;
+  wire [CONTEXTS-1:0] head_hot;
   wire [31:0] head_data;
   wire head_take;
 
-  ctx_return_queue #(.CW(CW)) u_return_queue (
+  ctx_return_queue #(.CONTEXTS(CONTEXTS), .CW(CW)) u_return_queue (
     .clk(clk),
     .reset(core_reset),
     .lret_valid(lret_valid),
@@ -260,6 +261,7 @@ module gneiss_ctx (
     .lret_credit(lret_credit),
     .head_valid(head_valid),
     .head_tag(head_tag),
+    .head_hot(head_hot),
     .head_data(head_data),
     .head_take(head_take)
   );
@@ -283,6 +285,7 @@ module gneiss_ctx (
     .read_miss(read_miss),
     .head_valid(head_valid),
     .head_tag(head_tag),
+    .head_hot(head_hot),
     .head_take(head_take),
     .return_room(return_room),
     .return_write(return_write),

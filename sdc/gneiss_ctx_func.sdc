@@ -80,8 +80,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # asynchronous resets
-# The reset pins assert asynchronously and are released through the reset synchronizers. Each
-# must reach its synchronizer within one period of its own clock, and carries no hold relation.
+# The reset pins are asynchronous and pass a two-flop synchronizer on both edges. Each must
+# reach its synchronizer within one period of its own clock, and carries no hold relation.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
