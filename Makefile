@@ -139,3 +139,6 @@ model:
 
 clean:
 	rm -rf $(BUILD_DIR) build/sizes build/stamps
+
+# project checks
+include flow/checks.mk

@@ -2,7 +2,10 @@ set build_dir [expr {[info exists env(BUILD_DIR)] ? $env(BUILD_DIR) : "build/gne
 set tech_dir [expr {[info exists env(TECH_DIR)] ? $env(TECH_DIR) : "build/tech"}]
 set sdc_file [expr {[info exists env(SDC_FUNC)] ? $env(SDC_FUNC) : "sdc/gneiss_ctx_func.sdc"}]
 set scan_odb [expr {[info exists env(SCAN_ODB)] ? $env(SCAN_ODB) : "$build_dir/3_scan.odb"}]
-set place_odb [expr {[info exists env(PLACE_ODB)] ? $env(PLACE_ODB) : "$build_dir/5_place.odb"}]
+# STAGE is place or final, and ODB names another database of that stage
+set stage [expr {[info exists env(STAGE)] ? $env(STAGE) : "place"}]
+set stage_odbs [dict create place $build_dir/5_place.odb final $build_dir/final.odb]
+set odb [expr {[info exists env(ODB)] ? $env(ODB) : [expr {[dict exists $stage_odbs $stage] ? [dict get $stage_odbs $stage] : ""}]}]
 
 set failures 0
 proc report {item passed detail} {
@@ -16,19 +19,23 @@ proc report {item passed detail} {
 }
 
 # inputs
+if {![dict exists $stage_odbs $stage]} {
+  report inputs 0 "stage $stage is neither place nor final"
+  exit 1
+}
 set missing {}
-foreach path [list $tech_dir/settings.tcl $sdc_file $scan_odb $place_odb] {
+foreach path [list $tech_dir/settings.tcl $sdc_file $scan_odb $odb] {
   if {![file readable $path]} {
     lappend missing $path
   }
 }
-report inputs [expr {[llength $missing] == 0}] [expr {[llength $missing] ? "missing $missing" : "all present"}]
+report inputs [expr {[llength $missing] == 0}] [expr {[llength $missing] ? "missing $missing" : "$odb at $stage"}]
 if {[llength $missing]} {
   exit 1
 }
 
 source $tech_dir/settings.tcl
-read_db $place_odb
+read_db $odb
 foreach lib $lib_files {
   read_liberty $lib
 }
@@ -222,9 +229,10 @@ foreach clock {clk ring_clk} {
     dict set register_cells [sta::sta_to_db_inst $cell] $cell
   }
 }
+# the reset synchronizers sample their pin on both edges and stay out of the chains
 set reset_registers {}
-foreach pin [all_registers -async_pins] {
-  dict set reset_registers [sta::sta_to_db_inst [$pin instance]] 1
+foreach cell [get_cells -hierarchical *reset_sync*] {
+  dict set reset_registers [sta::sta_to_db_inst $cell] 1
 }
 
 # A synchronizer first stage samples the other clock and feeds exactly one register of its own
@@ -424,9 +432,89 @@ foreach net [$block getNets] {
     lappend high "[$net getName] has special wiring"
   }
 }
-set settings_ok [expr {$signal_max_layer eq "M7" && $supply_max_layer eq "M9"}]
+set database_max [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+set settings_ok [expr {$signal_max_layer eq "M7" && $supply_max_layer eq "M9" && $database_max eq "M7"}]
 report layers [expr {$settings_ok && [llength $high] == 0}] \
-  [expr {[llength $high] ? [join [lrange $high 0 4] ", "] : "signals limited to $signal_min_layer..$signal_max_layer, supply to $supply_max_layer, pins within them"}]
+  [expr {[llength $high] ? [join [lrange $high 0 4] ", "] : "signals limited to $signal_min_layer..$signal_max_layer in the settings and to $database_max in the database, supply to $supply_max_layer, pins within them"}]
+
+# wires in the keep-out
+# Supply wires exist from the power grid on, signal wires only in the final layout. A signal wire
+# is taken at its full width, and a via on both of its layers.
+set blocked {}
+foreach name {M1 M2 M3 M4} {
+  dict set blocked [$tech findLayer $name] 1
+}
+proc enters_keepout {layer x0 y0 x1 y1 {half 0}} {
+  global blocked keepout_x0 keepout_y0 keepout_x1 keepout_y1
+  if {![dict exists $blocked $layer]} {
+    return 0
+  }
+  expr {min($x0, $x1) - $half < $keepout_x1 && max($x0, $x1) + $half > $keepout_x0 &&
+        min($y0, $y1) - $half < $keepout_y1 && max($y0, $y1) + $half > $keepout_y0}
+}
+
+set entering {}
+set routed 0
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        set layers [list [$via getBottomLayer] [$via getTopLayer]]
+      } else {
+        set layers [list [$box getTechLayer]]
+      }
+      foreach layer $layers {
+        if {[enters_keepout $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+          dict set entering [$net getName] [$layer getName]
+        }
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  if {[$net getSigType] ni {POWER GROUND}} {
+    incr routed
+  }
+  $decoder begin $wire
+  set last ""
+  for {set opcode [$decoder next]} {$opcode != $odb::dbWireDecoder_END_DECODE} {set opcode [$decoder next]} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set last ""
+    } elseif {$opcode == $odb::dbWireDecoder_JUNCTION} {
+      set last [$wire getCoord [$decoder getJunctionValue]]
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      set start [expr {$last eq "" ? $point : $last}]
+      if {[enters_keepout [$decoder getLayer] {*}$start {*}$point [expr {[[$decoder getLayer] getWidth] / 2}]]} {
+        dict set entering [$net getName] [[$decoder getLayer] getName]
+      }
+      set last $point
+    } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA] && $last ne ""} {
+      set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+        if {[enters_keepout $layer {*}$last {*}$last [expr {[$layer getWidth] / 2}]]} {
+          dict set entering [$net getName] [$layer getName]
+        }
+      }
+    } elseif {$opcode == $odb::dbWireDecoder_RECT && $last ne ""} {
+      lassign [$decoder getRect] dx0 dy0 dx1 dy1
+      lassign $last x y
+      if {[enters_keepout [$decoder getLayer] [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]} {
+        dict set entering [$net getName] [[$decoder getLayer] getName]
+      }
+    }
+  }
+}
+set found [lmap {name layer} $entering {expr {"$name on $layer"}}]
+report keepout_wires [expr {[llength $found] == 0}] \
+  [expr {[llength $found] ? "[llength $found] nets on M1 to M4 enter it, first [join [lrange $found 0 4] ", "]" : "no wire or via on M1 to M4 enters it, $routed signal nets routed"}]
+if {$stage eq "final"} {
+  report routed [expr {$routed > 0}] "$routed signal nets have wires"
+}
 
 puts "check_layout: $failures failed"
 exit [expr {$failures ? 1 : 0}]
