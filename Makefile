@@ -121,7 +121,7 @@ bench:
 	signoff run signoff/gneiss_ctx.toml -j $(THREADS) --only lock,design,bench --out build/signoff/gneiss_ctx.bench
 
 mutants:
-	signoff run signoff/gneiss_ctx.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/gneiss_ctx.mutants
+	signoff run signoff/gneiss_ctx.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/gneiss_ctx.mutants
 
 early: $(BUILD_DIR)/5_place.odb
 	signoff run signoff/gneiss_ctx.toml -j $(THREADS) --early $(BUILD_DIR)/5_place.odb --out build/signoff/gneiss_ctx.early

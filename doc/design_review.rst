@@ -65,3 +65,38 @@ covers each finding.
      - Medium
      - A channel of at least 14 um (banks about 31 um wide), and the keep-out centre moved to 45% of the width so that two bank columns fit west of it.
      - The layout check of the channel width (14.05 um) and the channel utilization at placement (27 to 52%); zero global-route overflow is still to be shown
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave five further
+cases. Each was turned into a bench test and run on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 30 36
+
+   * - No.
+     - Failing case
+     - Outcome
+     - Covered by
+   * - 11
+     - A context selected in consecutive cycles runs ``lw x5`` at 0x100 and two adds that read x5. Both adds miss and each sends MISS, so the last event's PC (0x108) becomes the resume PC and the add at 0x104 never runs.
+     - The specification now has the pipeline cancel every younger instruction of a context after LOAD, MISS, WAIT or STOP, with CANCEL only for a load that allocated an entry. The context resumes at the first event's PC. The block needed no change.
+     - Bench run ``test=park``: three consecutive reads of one context, a load and two adds of its register, with the adds cancelled and the context resumed at 0x104 with the loaded value. The bench's pipeline follows the cancel rule in every run.
+   * - 12
+     - A WAIT whose monitor has already triggered does not park, and the pipeline cannot tell whether a resume will follow.
+     - Already handled. Every LOAD, MISS, WAIT and STOP sets the resume flag whether or not it parks, so the next issue of the context carries ``pipe_issue_resume`` and the event's PC. The specification now says so in the issue rules.
+     - Bench runs ``test=snoop`` (WAIT after its trigger, resume at 0x204) and ``test=park`` (a return from two cycles before to the cycle of the park, with the resume flag on the next issue only)
+   * - 13
+     - The load-return sender leaves reset a few cycles after the block, and credit pulses sent in between are lost until the next reset.
+     - Fixed. The eight credit pulses come in cycles 32 to 39 after the core reset ends, and the sender must be out of reset by cycle 32.
+     - Every run checks the pulses after each reset. Bench run ``test=core_reset`` adds returns queued across eleven reset phases and a sender that leaves reset 31 cycles late.
+   * - 14
+     - A reset that asserts asynchronously reaches synchronously reset registers at different edges, so a request register can load 1 while its address and data are cleared.
+     - Fixed. Both reset pins pass a two-flop synchronizer on both edges, so each domain enters reset on one edge of its clock and the reset nets are timed. The ring's address and data registers already had no reset.
+     - Bench run ``test=ring``: the ring reset's falling edge swept in 1 ns steps across a request edge (62 trials, never a zero or foreign value written). Bench run ``test=core_reset``: reset edges swept over eleven phases of the clock, with the two-to-three-edge bounds checked by the reference model
+   * - 15
+     - A core reset clears the read data of a configuration read while the ring node is still sampling the acknowledge, so the node returns zero with a good status.
+     - Already handled. The response registers have no reset and change only when a request is taken or a stale one is answered. The specification now states it.
+     - Bench run ``test=core_reset``: 72 reads with the core reset falling from 0.3 to 35.3 ns after the request edge. Each answer is the value read or an error, never zero data without ``error``.

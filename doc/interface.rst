@@ -306,6 +306,11 @@ The ring ports are sampled and driven on ``ring_clk``. ``ring_in_*`` and
 Pipeline protocol
 -----------------
 
+The payload of every channel (context, resume flag and PC of an issue,
+operand data and miss, and the fields and ``error`` of a ring frame) is
+defined only while its valid is high. Valid, ready and ``lret_credit`` are
+defined in every cycle, also during and right after a reset.
+
 Issue
 ~~~~~
 
@@ -421,10 +426,12 @@ Load returns
 ------------
 
 The sender starts with no credits. The block grants eight credits as eight
-``lret_credit`` pulses in the 32nd to 39th cycles after the core reset ends
-(the first cycle with ``pipe_read_ready`` high is cycle 0, so the pulses are
-in cycles 32 to 39), and afterwards one credit for every return that leaves
-the return queue. The sender shares ``rst_n`` but has its own synchronizer
+``lret_credit`` pulses from the 32nd cycle after the core reset ends (the
+first cycle with ``pipe_read_ready`` high is cycle 0), and afterwards one
+credit for every return that leaves the return queue. The eight pulses fall
+in cycles 32 to 39 unless a return leaves the queue in that window. Its
+credit then takes the cycle, and the remaining grants follow one cycle
+later. The sender shares ``rst_n`` but has its own synchronizer
 and reset path, and it must be out of reset and counting credits by cycle 32.
 A pulse seen by a sender still in reset is lost until the next reset. A return is accepted at
 the port in cycle r and enters the bank's write buffer in cycle r+1 when the
@@ -547,7 +554,9 @@ an address not listed, or to a context that is out of range, is answered with
      - Park record: the address of the last LOAD, MISS, WAIT or STOP (park store, high half)
 
 Writing enable from 0 to 1 sets the resume flag, so the context starts at
-``CTX_PC``. Writing enable to 0 disables the context, and its current issue
+``CTX_PC``. The pipeline cannot tell the resume issue of an enable from that
+of a later event, so software must not enable a context again until the
+pipeline has no instruction of it in flight. Writing enable to 0 disables the context, and its current issue
 and instructions in flight are the pipeline's to finish. After the core reset
 every context is disabled with priority 0 and quota 0. The park store is not
 reset, so ``CTX_PC`` must be written before a context is first enabled.
@@ -586,7 +595,12 @@ is in reset no port of it accepts a transfer: in the core domain
 ``pipe_read_ready``, ``pipe_wb_ready`` and ``pipe_event_ready`` are low,
 ``pipe_issue_valid``, ``pipe_operand_valid`` and ``lret_credit`` are low, and
 ``lret_valid`` and ``snoop_valid`` are ignored. In the ring domain
-``ring_out_valid`` is low and incoming frames are dropped.
+``ring_out_valid`` is low and incoming frames are dropped. The readies and
+the two valids of the core domain fall in the first cycle of the reset.
+``lret_credit`` and ``ring_out_valid`` are registers that fall at the first
+clock edge of the reset, so each can still be high in that first cycle. A
+credit pulse there is the credit of a return that left the queue before the
+reset.
 
 A core reset clears the configuration, the scoreboard, the monitor, the
 return queue and the write buffers, and disables every context. The register

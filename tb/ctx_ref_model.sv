@@ -98,6 +98,7 @@ module ctx_ref_model #(
 
   // core state
   longint cycle = 0;
+  bit reset_bypass = 0;
   bit core_seen_reset = 0;
   bit core_in_reset = 1;
   bit core_was_in_reset = 1;
@@ -251,6 +252,8 @@ module ctx_ref_model #(
   logic [11:0] config_address;
   logic [31:0] config_data;
   bit config_reset_overlap = 0;
+  bit config_frozen = 0;
+  realtime config_raise_time = 0.0;
   bit config_park_read = 0;
   logic [31:0] config_values [$];
   logic [31:0] config_masks [$];
@@ -273,6 +276,7 @@ module ctx_ref_model #(
 
   // read by the bench
   longint credit_pulses_since_reset = 0;
+  longint reset_end_cycle = -1;
 
   function automatic int popcount(logic [31:0] value);
     return $countones(value);
@@ -572,6 +576,11 @@ module ctx_ref_model #(
     credit_pulses_since_reset = 0;
     if (config_active)
       config_reset_overlap = 1;
+
+    // A read whose request line rose before this reset was carried out before
+    // it or is answered with error, so values from after it are not valid.
+    if (config_active && $realtime >= config_raise_time)
+      config_frozen = 1;
   endtask
 
   // events
@@ -768,6 +777,7 @@ module ctx_ref_model #(
     config_masks.delete();
     config_any_value = 0;
     config_reset_overlap = core_in_reset;
+    config_frozen = 0;
     config_park_read = 0;
     config_active = 1;
     if (config_kind < 0)
@@ -1286,20 +1296,28 @@ module ctx_ref_model #(
     ready_now = pipe_read_ready === 1'b1;
 
     // reset pin and ready timing
+    // The ready seen at edge n was set at edge n-1, so a reset that acts two
+    // to three edges after the pin moves shows at the third or fourth edge.
     if (rst_n === 1'b0) begin
       pin_low_edges++;
       pin_high_edges = 0;
     end else begin
+      if (pin_low_edges > 0 && pin_low_edges < 3 && !reset_bypass)
+        fail($sformatf("bench held rst_n low for only %0d edges", pin_low_edges));
       pin_high_edges++;
       pin_low_edges = 0;
     end
     if (core_seen_reset || !ready_now) begin
       if (pipe_wb_ready !== pipe_read_ready || pipe_event_ready !== pipe_read_ready)
         fail($sformatf("readies disagree: read %b writeback %b event %b", pipe_read_ready, pipe_wb_ready, pipe_event_ready));
+    end
+    if ((core_seen_reset || !ready_now) && !reset_bypass) begin
       if (pin_low_edges >= 4 && ready_now)
         fail("core ready high four edges after rst_n fell");
+      if (rst_n === 1'b0 && pin_low_edges <= 2 && !ready_now && !core_in_reset)
+        fail($sformatf("core ready fell %0d edges after rst_n fell", pin_low_edges - 1));
       if (rst_n === 1'b1 && pin_high_edges <= 2 && ready_now && core_in_reset)
-        fail($sformatf("core reset ended %0d edges after rst_n rose", pin_high_edges));
+        fail($sformatf("core reset ended %0d edges after rst_n rose", pin_high_edges - 1));
       if (rst_n === 1'b1 && pin_high_edges == 4 && !ready_now)
         fail("core reset still active four edges after rst_n rose");
     end
@@ -1311,6 +1329,8 @@ module ctx_ref_model #(
       return;
     if (core_in_reset && !core_was_in_reset)
       apply_core_reset();
+    if (!core_in_reset && core_was_in_reset)
+      reset_end_cycle = t;
     if (core_in_reset) begin
       // the reset has up to three edges to act on registered outputs
       if (rst_n === 1'b1 || pin_low_edges >= 4) begin
@@ -1352,6 +1372,12 @@ module ctx_ref_model #(
     end else if (lret_credit !== 1'b0)
       fail("lret_credit is unknown");
 
+    // the eight credits after a reset come in cycles 32 to 39
+    if (reset_end_cycle >= 0 && t - reset_end_cycle < 32 && lret_credit !== 1'b0)
+      fail($sformatf("credit pulse in cycle %0d after the reset ended", t - reset_end_cycle));
+    if (reset_end_cycle >= 0 && t - reset_end_cycle >= 32 && t - reset_end_cycle <= 39 && lret_credit !== 1'b1)
+      fail($sformatf("no credit pulse in cycle %0d after the reset ended", t - reset_end_cycle));
+
     // selection of cycle t sees the state as it stands now
     record_history(t);
 
@@ -1368,7 +1394,7 @@ module ctx_ref_model #(
       config_start = 0;
       begin_config();
     end
-    if (config_active && !config_write)
+    if (config_active && !config_write && !config_frozen)
       sample_config_read();
 
     read_transfer = pipe_read_valid === 1'b1;
@@ -1510,6 +1536,8 @@ module ctx_ref_model #(
   bit ring_seen_reset = 0;
   int ring_low_edges = 0;
   int ring_high_edges = 0;
+  int ring_pulse_edges = 0;
+  int last_edge_state = 2;
   int node_state = IDLE;
   bit node_pending_uncertain = 0;
   frame_t node_request;
@@ -1580,6 +1608,7 @@ module ctx_ref_model #(
       return;
     end
     node_take_time = $realtime;
+    config_raise_time = $realtime - 10.0;
     start_request(frame);
   endtask
 
@@ -1617,6 +1646,8 @@ module ctx_ref_model #(
       fail($sformatf("ring access to %h answered with error", node_request.address));
     if (frame.error)
       ring_errors_seen++;
+    if (frame.error && !node_request.write && frame.data !== 32'd0)
+      fail($sformatf("read of %h answered with error and data %h", node_request.address, frame.data));
     if (kind >= 0 && !frame.error) begin
       if (node_request.write) begin
         if (frame.data !== node_request.data)
@@ -1656,28 +1687,49 @@ module ctx_ref_model #(
     frame_t old_in;
     frame_t out;
     int state_now;
-    int state_old;
+    int state_before;
+    int edge_state;
     int slot;
     int view;
 
-    // ring reset state of this edge, 0 out, 1 in, 2 uncertain
-    if (ring_rst_n === 1'b0) begin
+    // ring register reset state at this edge, 0 out, 1 in, 2 uncertain
+    // The reset acts two to three edges after the pin moves, so the registers
+    // clear from the third or fourth low edge and run from the third or
+    // fourth high edge.
+    if (reset_bypass) begin
+      edge_state = ring_rst_n === 1'b0 ? 1 : 0;
+      ring_low_edges = 0;
+      ring_high_edges = 4;
+    end else if (ring_rst_n === 1'b0) begin
       ring_low_edges++;
       ring_high_edges = 0;
       ring_seen_reset = 1;
-      state_now = ring_low_edges >= 4 ? 1 : 2;
+      if (ring_low_edges >= 4)
+        edge_state = 1;
+      else if (ring_low_edges == 3)
+        edge_state = last_edge_state == 1 ? 1 : 2;
+      else
+        edge_state = last_edge_state;
     end else begin
+      if (ring_low_edges > 0 && ring_low_edges < 3)
+        fail($sformatf("bench held ring_rst_n low for only %0d edges", ring_low_edges));
+      if (ring_low_edges > 0)
+        ring_pulse_edges = ring_low_edges;
       ring_high_edges++;
       ring_low_edges = 0;
       if (!ring_seen_reset)
-        state_now = 2;
+        edge_state = 2;
       else if (ring_high_edges <= 2)
-        state_now = 1;
+        edge_state = ring_pulse_edges >= 3 ? 1 : 2;
       else if (ring_high_edges == 3)
-        state_now = 2;
+        edge_state = 2;
       else
-        state_now = 0;
+        edge_state = 0;
     end
+
+    // the outputs seen now were set at the previous edge
+    state_now = last_edge_state;
+    last_edge_state = edge_state;
     now_in = input_frame();
     slot = ring_cycle % 4;
     ring_input[slot] = now_in;
@@ -1702,22 +1754,23 @@ module ctx_ref_model #(
       provisional = 1;
       provisional_cycle = ring_cycle;
       node_take_time = $realtime;
+      config_raise_time = $realtime + 10.0;
       start_request(now_in);
     end
 
     if (ring_seen_reset && ring_cycle >= 2) begin
       old_in = ring_input[(ring_cycle - 2) % 4];
-      state_old = ring_reset_state[(ring_cycle - 2) % 4];
+      state_before = ring_reset_state[(ring_cycle - 1) % 4];
       if (ring_out_valid !== 1'b0 && ring_out_valid !== 1'b1)
         fail("ring_out_valid is unknown");
-      if (state_now == 1 || ring_reset_state[(ring_cycle - 1) % 4] == 1 || state_old == 1) begin
+      if (state_now == 1 || state_before == 1) begin
         if (out.valid)
           fail("ring_out_valid high while the ring domain is in reset");
         if (provisional && provisional_cycle == ring_cycle - 2)
           refuse_request();
       end else begin
         bit uncertain_reset;
-        uncertain_reset = state_now == 2 || state_old == 2 || ring_reset_state[(ring_cycle - 1) % 4] == 2;
+        uncertain_reset = state_now == 2 || state_before == 2;
         if (node_state == BUSY)
           node_age++;
         if (node_state == BUSY && node_age > 80) begin

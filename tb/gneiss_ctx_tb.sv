@@ -12,7 +12,6 @@ module gneiss_ctx_tb;
   localparam int WAIT = 4;
   localparam int YIELD = 5;
   localparam int STOP = 6;
-  localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
   // clocks and resets
   real period_ns = 1.111;
@@ -249,9 +248,41 @@ module gneiss_ctx_tb;
     int rd;
     bit load;
     bit generated;
+    bit scripted;
     int epoch;
     logic [31:0] pc;
   } read_item_t;
+
+  // scripted instructions at chosen PCs, the rest is random
+  typedef struct {
+    int rs1;
+    int rs2;
+    int rd;
+    bit load;
+    bit park;
+    int return_delay;
+    logic [31:0] return_data;
+  } instruction_t;
+
+  localparam int RETIRED = 0;
+  localparam int MISSED = 1;
+  localparam int CANCELLED = 2;
+
+  typedef struct {
+    int context_number;
+    logic [31:0] pc;
+    longint read_cycle;
+    int outcome;
+    bit miss;
+    logic [63:0] operands;
+  } script_record_t;
+
+  instruction_t program_text [longint];
+  script_record_t script_log [$];
+
+  function automatic longint program_key(int c, logic [31:0] pc);
+    return (longint'(c) << 32) | longint'(pc);
+  endfunction
 
   typedef struct {
     longint at;
@@ -281,6 +312,9 @@ module gneiss_ctx_tb;
   bit hold_ready_low = 0;
   int fixed_rs1 [CONTEXTS];
   int sender_credits = 0;
+  int sender_delay = 31;
+  bit sender_live = 0;
+  longint credit_cycles [$];
   longint credit_pulses = 0;
   longint returns_sent = 0;
   longint issue_count = 0;
@@ -291,7 +325,11 @@ module gneiss_ctx_tb;
   longint workload_window = 0;
 
   int epoch [CONTEXTS];
-  longint discard_until [CONTEXTS];
+  bit awaiting_resume [CONTEXTS];
+  logic [31:0] expected_resume_pc [CONTEXTS];
+  bit expected_pc_known [CONTEXTS];
+  int events_taken [CONTEXTS][8];
+  longint last_event_cycle [CONTEXTS];
   logic [31:0] program_pc [CONTEXTS];
   int profile [CONTEXTS];
   bit bench_armed [CONTEXTS];
@@ -315,6 +353,14 @@ module gneiss_ctx_tb;
   longint read_log_cycle [LOG];
   longint event_log_cycle [LOG];
   longint return_log_cycle [LOG];
+
+  function automatic bit park_queued(int c);
+    foreach (event_queue[i])
+      if (event_queue[i].context_number == c && (event_queue[i].kind == LOAD || event_queue[i].kind == MISS ||
+          event_queue[i].kind == WAIT || event_queue[i].kind == STOP))
+        return 1;
+    return 0;
+  endfunction
 
   function automatic bit issued(int c, longint t);
     return issue_log_cycle[t % LOG] == t && issue_log_context[t % LOG] == c;
@@ -346,6 +392,7 @@ module gneiss_ctx_tb;
     item.rd = rd;
     item.load = load;
     item.generated = 0;
+    item.scripted = 0;
     item.epoch = 0;
     item.pc = 0;
     read_queue.push_back(item);
@@ -368,8 +415,12 @@ module gneiss_ctx_tb;
     item.register_number = r;
     item.pc = pc;
     item.address = address;
+
+    // the pipeline cancels younger instructions and waits for the resume issue
     if (kind == LOAD || kind == MISS || kind == WAIT || kind == STOP) begin
-      discard_until[c] = NEVER;
+      awaiting_resume[c] = 1;
+      expected_resume_pc[c] = pc;
+      expected_pc_known[c] = 1;
       epoch[c]++;
     end
     event_queue.push_back(item);
@@ -401,9 +452,11 @@ module gneiss_ctx_tb;
   task automatic generate_read(int c, longint at);
     read_item_t item;
     int kind;
+    longint key;
     item.at = at;
     item.context_number = c;
     item.generated = 1;
+    item.scripted = 0;
     item.epoch = epoch[c];
     item.pc = program_pc[c];
     program_pc[c] = program_pc[c] + 4;
@@ -428,7 +481,48 @@ module gneiss_ctx_tb;
       item.rd = 0;
       item.load = 0;
     end
+    key = program_key(c, item.pc);
+    if (program_text.exists(key)) begin
+      item.scripted = 1;
+      item.rs1 = program_text[key].rs1;
+      item.rs2 = program_text[key].rs2;
+      item.rd = program_text[key].rd;
+      item.load = program_text[key].load;
+    end
     read_queue.push_back(item);
+  endtask
+
+  function automatic void log_script(read_item_t item, longint t, int outcome);
+    script_record_t record;
+    record.context_number = item.context_number;
+    record.pc = item.pc;
+    record.read_cycle = t - 2;
+    record.outcome = outcome;
+    record.miss = pipe_operand_miss;
+    record.operands = pipe_operand_data;
+    script_log.push_back(record);
+  endfunction
+
+  // a scripted instruction adds its operands, and a scripted load parks when told
+  task automatic retire_scripted(read_item_t item, longint t);
+    instruction_t instruction;
+    int c;
+    c = item.context_number;
+    instruction = program_text[program_key(c, item.pc)];
+    log_script(item, t, RETIRED);
+    if (item.load) begin
+      if (item.rd == 0)
+        return;
+      push_return(t + instruction.return_delay, c, item.rd, instruction.return_data);
+      if (instruction.park) begin
+        epoch[c]++;
+        program_pc[c] = item.pc + 4;
+        push_event(t + 1, c, LOAD, item.rd, item.pc + 4, 32'h4000_0000 + c * 64 + item.rd);
+      end
+      return;
+    end
+    if (item.rd != 0)
+      push_writeback(t + 1, c, item.rd, pipe_operand_data[31:0] + pipe_operand_data[63:32]);
   endtask
 
   task automatic retire(read_item_t item, bit miss, longint t);
@@ -436,10 +530,14 @@ module gneiss_ctx_tb;
     int missed_register;
     c = item.context_number;
     if (item.epoch != epoch[c]) begin
+      if (item.scripted)
+        log_script(item, t, CANCELLED);
       if (item.load && !miss && item.rd != 0)
         push_event(t + 1, c, CANCEL, item.rd, 0, 0);
       return;
     end
+    if (miss && item.scripted)
+      log_script(item, t, MISSED);
     if (miss) begin
       missed_register = item.rd;
       if (item.rs2 != 0 && model.outstanding[c][item.rs2])
@@ -449,6 +547,10 @@ module gneiss_ctx_tb;
       epoch[c]++;
       program_pc[c] = item.pc;
       push_event(t + 1, c, MISS, missed_register, item.pc, 32'h8000_0000 | (item.pc << 2));
+      return;
+    end
+    if (item.scripted) begin
+      retire_scripted(item, t);
       return;
     end
     if (item.load) begin
@@ -498,18 +600,27 @@ module gneiss_ctx_tb;
     slot = t % LOG;
 
     // transfers of cycle t
+    if (pipe_read_ready === 1'b1 && ready_rise_cycle < 0)
+      ready_rise_cycle = t;
+    if (pipe_read_ready !== 1'b1)
+      ready_rise_cycle = -1;
+
+    // the sender leaves its own reset sender_delay cycles after the block
     if (rst_n !== 1'b1) begin
       sender_credits = 0;
-    end else if (lret_credit === 1'b1) begin
+      sender_live = 0;
+    end else if (!sender_live && ready_rise_cycle >= 0 && t >= ready_rise_cycle + sender_delay) begin
+      sender_live = 1;
+    end
+    if (lret_credit === 1'b1 && ready_rise_cycle >= 0)
+      credit_cycles.push_back(t - ready_rise_cycle);
+    if (lret_credit === 1'b1 && sender_live) begin
       sender_credits++;
       credit_pulses++;
       if (first_credit_cycle < 0)
         first_credit_cycle = t;
     end
-    if (pipe_read_ready === 1'b1 && ready_rise_cycle < 0)
-      ready_rise_cycle = t;
-    if (pipe_read_ready !== 1'b1)
-      ready_rise_cycle = -1;
+
     if (pipe_issue_valid === 1'b1 && pipe_issue_ready === 1'b1) begin
       int c;
       c = pipe_issue_context;
@@ -518,7 +629,15 @@ module gneiss_ctx_tb;
       issue_log_context[slot] = c;
       issue_log_resume[slot] = pipe_issue_resume;
       issue_log_pc[slot] = pipe_issue_pc;
-      if (auto_read && t > discard_until[c]) begin
+
+      // the resume issue for an event comes from a selection that saw the event
+      if (pipe_issue_resume && awaiting_resume[c] && !park_queued(c) && t >= last_event_cycle[c] + 3) begin
+        if (expected_pc_known[c])
+          expect_true(pipe_issue_pc == expected_resume_pc[c],
+            $sformatf("context %0d resumed at %h, its last event gave %h", c, pipe_issue_pc, expected_resume_pc[c]));
+        awaiting_resume[c] = 0;
+      end
+      if (auto_read && !awaiting_resume[c]) begin
         if (pipe_issue_resume)
           program_pc[c] = pipe_issue_pc;
         generate_read(c, t + 1);
@@ -533,10 +652,13 @@ module gneiss_ctx_tb;
     if (pipe_wb_valid === 1'b1 && pipe_wb_ready === 1'b1)
       void'(writeback_queue.pop_front());
     if (pipe_event_valid === 1'b1 && pipe_event_ready === 1'b1) begin
-      int kind;
-      kind = event_queue[0].kind;
-      if (kind == LOAD || kind == MISS || kind == WAIT || kind == STOP)
-        discard_until[event_queue[0].context_number] = t + 2;
+      int c;
+      c = event_queue[0].context_number;
+      events_taken[c][event_queue[0].kind]++;
+      if (event_queue[0].kind == LOAD || event_queue[0].kind == MISS || event_queue[0].kind == WAIT ||
+          event_queue[0].kind == STOP) begin
+        last_event_cycle[c] = t;
+      end
       event_log_cycle[slot] = t;
       void'(event_queue.pop_front());
     end
@@ -551,9 +673,13 @@ module gneiss_ctx_tb;
     end
     if (rst_n !== 1'b1 && core_pin_was_high) begin
       return_queue.delete();
-      for (int c = 0; c < CONTEXTS; c++)
+      for (int c = 0; c < CONTEXTS; c++) begin
         epoch[c]++;
+        awaiting_resume[c] = 1;
+        expected_pc_known[c] = 0;
+      end
       first_credit_cycle = -1;
+      credit_cycles.delete();
     end
     core_pin_was_high = rst_n === 1'b1;
 
@@ -631,6 +757,7 @@ module gneiss_ctx_tb;
   frame_t ring_answers [$];
   int background_percent = 25;
   longint ring_now = 0;
+  realtime request_edge = 0.0;
 
   function automatic frame_t background_frame();
     frame_t frame;
@@ -658,6 +785,8 @@ module gneiss_ctx_tb;
     end
     if (ring_slots.size() > 0) begin
       frame = ring_slots.pop_front();
+      if (frame.valid && !frame.response && frame.node == NODE_ID)
+        request_edge = $realtime;
     end else if (chance(background_percent)) begin
       frame = background_frame();
     end else begin
@@ -673,6 +802,14 @@ module gneiss_ctx_tb;
     ring_in_error <= frame.error;
     ring_now <= ring_now + 1;
   end
+
+  function automatic frame_t passing_frame();
+    frame_t frame;
+    frame = background_frame();
+    frame.response = 0;
+    frame.node = 8'h5a;
+    return frame;
+  endfunction
 
   function automatic frame_t request_frame(bit write, logic [11:0] address, logic [31:0] data);
     frame_t frame;
@@ -705,6 +842,8 @@ module gneiss_ctx_tb;
   task automatic ring_access(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] read_data,
                              output bit error, input bit retry = 1);
     bit found;
+    if (write && address[11:8] == 4'h2 && address[7:0] < CONTEXTS)
+      expected_pc_known[address[7:0]] = 0;
     for (int attempt = 0; attempt < 30; attempt++) begin
       @(negedge ring_clk);
       ring_slots.push_back(request_frame(write, address, data));
@@ -789,6 +928,14 @@ module gneiss_ctx_tb;
     repeat (8) @(negedge ring_clk);
     wait_cycles(40);
     expect_true(sender_credits == 8, $sformatf("sender holds %0d credits after reset, expected 8", sender_credits));
+    expect_initial_credits("first reset");
+  endtask
+
+  task automatic expect_initial_credits(string label);
+    expect_true(credit_cycles.size() >= 8, $sformatf("%s: %0d credit pulses", label, credit_cycles.size()));
+    for (int i = 0; i < 8 && i < credit_cycles.size(); i++)
+      expect_true(credit_cycles[i] == 32 + i,
+        $sformatf("%s: credit pulse %0d in cycle %0d after the reset, expected %0d", label, i + 1, credit_cycles[i], 32 + i));
   endtask
 
   task automatic finish_test();
@@ -814,7 +961,12 @@ module gneiss_ctx_tb;
   initial begin
     for (int c = 0; c < CONTEXTS; c++) begin
       epoch[c] = 0;
-      discard_until[c] = -1;
+      awaiting_resume[c] = 1;
+      expected_resume_pc[c] = 0;
+      expected_pc_known[c] = 0;
+      last_event_cycle[c] = -1;
+      for (int kind = 0; kind < 8; kind++)
+        events_taken[c][kind] = 0;
       program_pc[c] = 32'h1000_0000 + c * 32'h1_0000;
       profile[c] = 1;
       bench_armed[c] = 0;
@@ -1088,8 +1240,98 @@ module gneiss_ctx_tb;
         expect_true(count_issues(c, p + 3, expected - 1) == 0,
           $sformatf("%s return %0d: issued while parked", kind == LOAD ? "LOAD" : "MISS", offset));
         expect_resume_issue(c, expected, pc, $sformatf("%s return %0d", kind == LOAD ? "LOAD" : "MISS", offset));
+        expect_true(issued(c, expected + 1) && !issue_log_resume[(expected + 1) % LOG],
+          $sformatf("%s return %0d: issue after the resume issue", kind == LOAD ? "LOAD" : "MISS", offset));
       end
     end
+    stop_context(c);
+    wait_quiet(10);
+    load_shadow();
+  endtask
+
+  // a load and two adds that read its destination, all read before the LOAD lands
+  task automatic load_shadow();
+    int c;
+    int first [3];
+    int second [2];
+    logic [31:0] base_value;
+    logic [31:0] loaded;
+    longint p;
+    longint k;
+    longint resumed;
+    int misses_before;
+    int loads_before;
+    c = 5;
+    base_value = 32'h0000_1357;
+    loaded = 32'h2468_0000;
+    profile[c] = 0;
+    push_writeback(now + 1, c, 1, base_value);
+    wait_cycles(4);
+    program_text[program_key(c, 32'h100)] = '{2, 0, 5, 1, 1, 12, loaded};
+    program_text[program_key(c, 32'h104)] = '{5, 1, 6, 0, 0, 0, 0};
+    program_text[program_key(c, 32'h108)] = '{5, 1, 7, 0, 0, 0, 0};
+    for (int i = 3; i < 24; i++)
+      program_text[program_key(c, 32'h100 + 4 * i)] = '{0, 0, 0, 0, 0, 0, 0};
+    script_log.delete();
+    misses_before = events_taken[c][MISS];
+    loads_before = events_taken[c][LOAD];
+    auto_read = 1;
+    configure(c, 3, 1, 32'h100);
+    wait_cycles(60);
+    p = last_event_cycle[c];
+    stop_context(c);
+    auto_read = 0;
+    wait_quiet(10);
+
+    // the load parks, and both adds miss and are cancelled without an event
+    foreach (first[i])
+      first[i] = -1;
+    foreach (second[i])
+      second[i] = -1;
+    foreach (script_log[i]) begin
+      int position;
+      position = (script_log[i].pc - 32'h100) / 4;
+      if (script_log[i].context_number == c && position < 3) begin
+        if (first[position] < 0)
+          first[position] = i;
+        else if (position > 0 && second[position - 1] < 0)
+          second[position - 1] = i;
+      end
+    end
+    expect_true(first[0] >= 0 && first[1] >= 0 && first[2] >= 0, "load shadow: load or adds never read");
+    if (first[0] >= 0 && first[1] >= 0 && first[2] >= 0) begin
+      expect_true(script_log[first[1]].read_cycle == script_log[first[0]].read_cycle + 1 &&
+        script_log[first[2]].read_cycle == script_log[first[0]].read_cycle + 2, "load shadow: reads not in consecutive cycles");
+      expect_true(script_log[first[2]].read_cycle <= p + 1, "load shadow: an add was read after the LOAD landed");
+      expect_true(script_log[first[0]].outcome == RETIRED && !script_log[first[0]].miss, "load shadow: the load missed");
+      expect_true(script_log[first[1]].miss && script_log[first[1]].outcome == CANCELLED &&
+        script_log[first[2]].miss && script_log[first[2]].outcome == CANCELLED, "load shadow: adds not missed and cancelled");
+    end
+    expect_true(events_taken[c][MISS] == misses_before && events_taken[c][LOAD] == loads_before + 1,
+      $sformatf("load shadow: %0d MISS and %0d LOAD events sent", events_taken[c][MISS] - misses_before,
+        events_taken[c][LOAD] - loads_before));
+
+    // the context resumes at the first add, which then reads the loaded value
+    resumed = first_issue(c, p + 3, p + 60);
+    expect_true(resumed > 0, "load shadow: context never resumed");
+    if (resumed > 0)
+      expect_resume_issue(c, resumed, 32'h104, "load shadow");
+    expect_true(second[0] >= 0 && second[1] >= 0, "load shadow: adds not read again after the resume");
+    foreach (second[i]) begin
+      if (second[i] >= 0) begin
+        expect_true(script_log[second[i]].outcome == RETIRED && script_log[second[i]].read_cycle == resumed + 1 + i,
+          $sformatf("load shadow: add at %h after the resume read in cycle %0d", script_log[second[i]].pc,
+            script_log[second[i]].read_cycle));
+        expect_true(script_log[second[i]].operands == {base_value, loaded},
+          $sformatf("load shadow: add at %h read %h, expected %h", script_log[second[i]].pc,
+            script_log[second[i]].operands, {base_value, loaded}));
+      end
+    end
+    k = now + 2;
+    push_read(k, c, 6, 7, 0, 0);
+    wait_cycles(6);
+    expect_operands(k, 0, loaded + base_value, 1, loaded + base_value, 1, "load shadow: sums of the adds");
+    program_text.delete();
   endtask
 
   // snoop swept around ARM and WAIT
@@ -1157,6 +1399,20 @@ module gneiss_ctx_tb;
       end
     end
 
+    // a WAIT after its trigger does not park, and still restarts the context at its PC
+    wait_quiet(10);
+    address = 32'h0036_0000;
+    a = now + 2;
+    push_event(a, c, ARM, 0, 0, address);
+    push_snoop(a + 2, address);
+    w = a + 8;
+    push_event(w, c, WAIT, 0, 32'h204, address);
+    wait_cycles(16);
+    expect_true(count_issues(c, w + 1, w + 2) == 2 && !issue_log_resume[(w + 1) % LOG] && !issue_log_resume[(w + 2) % LOG],
+      "WAIT after its trigger: issues before the WAIT lands");
+    expect_resume_issue(c, w + 3, 32'h204, "WAIT after its trigger");
+    expect_true(issued(c, w + 4) && !issue_log_resume[(w + 4) % LOG], "WAIT after its trigger: issue after the resume issue");
+
     // the flag stays set for a second WAIT, and one snoop wakes every context armed on the address
     wait_quiet(10);
     w = now + 2;
@@ -1199,6 +1455,8 @@ module gneiss_ctx_tb;
     longint k;
     longint released;
     longint pulses_at_release;
+    int answered_reads;
+    int refused_reads;
     logic [31:0] value;
     logic [31:0] written;
     logic [31:0] loaded;
@@ -1253,6 +1511,7 @@ module gneiss_ctx_tb;
     expect_true(credit_pulses - pulses_at_release == 9,
       $sformatf("%0d credit pulses after reset, expected 8 and one for the return", credit_pulses - pulses_at_release));
     expect_true(sender_credits == 8, $sformatf("sender holds %0d credits after reset", sender_credits));
+    expect_initial_credits("core reset with returns queued");
     k = now + 2;
     push_read(k, 16, 4, 0, 0, 0);
     push_read(k + 1, 17, 21, 0, 0, 0);
@@ -1359,6 +1618,183 @@ module gneiss_ctx_tb;
       expect_true(value == 32'h0d0d_0000 + trial || value == 32'h0e0e_0000 + trial,
         $sformatf("park store after a short reset holds %h", value));
     end
+    auto_read = 0;
+    wait_quiet(10);
+
+    // request pending across a reset the node cannot see
+    // The pin falls 1 ns before the request edge, so the whole reset lies
+    // between two ring edges and the node keeps its request high.
+    begin
+      realtime released_at;
+      realtime answered_at;
+      logic [31:0] answer;
+      bit answer_error;
+      bit found;
+      ring_write(12'h21b, 32'h0f0f_0000);
+      repeat (4) @(negedge ring_clk);
+      ring_slots.push_back(request_frame(1, 12'h21b, 32'h0f0f_1111));
+      fork
+        begin
+          wait_answer(1, 12'h21b, answer, answer_error, found);
+          answered_at = $realtime;
+        end
+        begin
+          #24.0;
+          clear_clock_edge();
+          rst_n = 0;
+          repeat (3) @(posedge clk);
+          @(negedge clk);
+          rst_n = 1;
+          released_at = $realtime;
+        end
+      join
+      expect_true(found && answer_error && answered_at - released_at > 64.0 * period_ns,
+        $sformatf("request pending across an unseen reset: error %0d, answer %0.1f ns after release", answer_error,
+          answered_at - released_at));
+      wait_cycles(42);
+      ring_read(12'h21b, value);
+      expect_true(value == 32'h0f0f_0000, $sformatf("write refused after an unseen reset took effect, %h", value));
+    end
+
+    // returns drained from a full write buffer survive a core reset
+    k = now + 2;
+    for (int i = 0; i < 4; i++)
+      push_read(k + i, 16 + i, 0, 0, 9, 1);
+    for (int i = 0; i < 40; i++)
+      push_writeback(k + 6 + i, 20 + i % 4, 25, $urandom);
+    for (int i = 0; i < 4; i++)
+      push_return(k + 10 + i, 16 + i, 9, 32'h9900_0000 + i);
+    wait_cycles(80);
+    @(negedge clk);
+    rst_n <= 0;
+    wait_cycles(6);
+    rst_n <= 1;
+    while (pipe_read_ready !== 1'b1)
+      @(negedge clk);
+    wait_cycles(42);
+    k = now + 2;
+    for (int i = 0; i < 4; i++)
+      push_read(k + i, 16 + i, 9, 0, 0, 0);
+    wait_cycles(8);
+    for (int i = 0; i < 4; i++)
+      expect_operands(k + i, 0, 32'h9900_0000 + i, 1, 0, 0, $sformatf("return to context %0d drained before a reset", 16 + i));
+
+    // readies follow each edge of rst_n by two to three edges, at any phase of clk
+    for (int step = 0; step < 11; step++) begin
+      realtime phase;
+      int fall_edges;
+      int rise_edges;
+      phase = period_ns * (step + 0.5) / 11.0;
+      @(posedge clk);
+      #(phase);
+      rst_n = 0;
+      fall_edges = 0;
+      do begin
+        @(posedge clk);
+        fall_edges++;
+        @(negedge clk);
+      end while (pipe_read_ready === 1'b1 && fall_edges < 8);
+      repeat (4) @(posedge clk);
+      #(phase);
+      rst_n = 1;
+      rise_edges = 0;
+      do begin
+        @(posedge clk);
+        rise_edges++;
+        @(negedge clk);
+      end while (pipe_read_ready !== 1'b1 && rise_edges < 8);
+      expect_true(fall_edges >= 2 && fall_edges <= 3, $sformatf("readies fell %0d edges after rst_n", fall_edges));
+      expect_true(rise_edges >= 2 && rise_edges <= 3, $sformatf("readies rose %0d edges after rst_n", rise_edges));
+      wait_cycles(42);
+      expect_true(sender_credits == 8, $sformatf("sender holds %0d credits after a reset at phase %0d", sender_credits, step));
+      expect_initial_credits($sformatf("reset at phase %0d", step));
+    end
+
+    // core reset swept from the request of a configuration read past its answer
+    answered_reads = 0;
+    refused_reads = 0;
+    for (int step = 0; step < 72; step++) begin
+      bit park;
+      int hold;
+      logic [11:0] address;
+      logic [31:0] expected;
+      logic [31:0] answer;
+      bit answer_error;
+      bit found;
+      realtime raise_time;
+      park = step % 2;
+      hold = 4 + 12 * (step % 3);
+      address = park ? 12'h21c : 12'h11c;
+      expected = park ? 32'h0c0c_0000 + step : control_word(0, 2, 64 + step);
+      ring_write(address, expected);
+      repeat (4) @(negedge ring_clk);
+      ring_slots.push_back(request_frame(0, address, 0));
+      raise_time = $realtime + 25.0;
+      fork
+        wait_answer(0, address, answer, answer_error, found);
+        begin
+          #(25.3 + step / 2);
+          clear_clock_edge();
+          rst_n = 0;
+          repeat (hold) @(posedge clk);
+          @(negedge clk);
+          rst_n = 1;
+        end
+      join
+      expect_true(request_edge > raise_time - 20.01 && request_edge < raise_time - 19.99, "read request not driven at the expected edge");
+      expect_true(found && (answer_error ? answer == 0 : answer == expected),
+        $sformatf("read of %h cut by a reset %0d ns after its request: data %h error %0d, expected %h",
+          address, step / 2, answer, answer_error, expected));
+      if (found && !answer_error)
+        answered_reads++;
+      if (found && answer_error)
+        refused_reads++;
+      while (pipe_read_ready !== 1'b1)
+        @(negedge clk);
+      wait_cycles(42);
+    end
+    $display("reads cut by a core reset: %0d answered with data, %0d with error", answered_reads, refused_reads);
+    expect_true(answered_reads > 0 && refused_reads > 0, "the reset sweep missed one of the two outcomes");
+
+    // test mode hands both reset pins straight to their domains
+    model.reset_bypass = 1;
+    test_mode = 1;
+    @(negedge ring_clk);
+    ring_slots.push_back(passing_frame());
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    repeat (2) @(posedge ring_clk);
+    @(negedge ring_clk);
+    expect_true(ring_out_valid === 1'b0, "test mode: a frame passed the node after ring_rst_n fell");
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1;
+    repeat (3) @(negedge ring_clk);
+    wait_cycles(4);
+    #(period_ns / 4.0);
+    rst_n = 0;
+    #0.05;
+    expect_true(pipe_read_ready === 1'b0 && pipe_wb_ready === 1'b0 && pipe_event_ready === 1'b0,
+      "test mode: readies did not fall with rst_n");
+    wait_cycles(6);
+    #(period_ns / 4.0);
+    rst_n = 1;
+    #0.05;
+    expect_true(pipe_read_ready === 1'b1, "test mode: readies did not rise with rst_n");
+    wait_cycles(4);
+    test_mode = 0;
+    model.reset_bypass = 0;
+    wait_cycles(42);
+    expect_true(sender_credits == 8, $sformatf("sender holds %0d credits after a reset in test mode", sender_credits));
+    expect_initial_credits("reset in test mode");
+  endtask
+
+  // a pin that moves on a clock edge would race the synchronizer in simulation
+  task automatic clear_clock_edge();
+    int position;
+    position = ($rtoi($realtime * 1000.0 + 0.5) - 1000) % $rtoi(period_ns * 1000.0 + 0.5);
+    if (position == 0)
+      #0.05;
   endtask
 
   // ring node
@@ -1367,6 +1803,8 @@ module gneiss_ctx_tb;
     logic [31:0] data;
     bit error;
     bit found;
+    int writes_kept;
+    int writes_lost;
     logic [11:0] unmapped [10] = '{12'h001, 12'h0ff, 12'h140, 12'h1ff, 12'h240, 12'h2ff, 12'h340, 12'h400, 12'h800, 12'hfff};
     background(57);
     profile[20] = 1;
@@ -1424,22 +1862,32 @@ module gneiss_ctx_tb;
     expect_true(found && error, "request to a busy node answered without error");
     repeat (20) @(negedge ring_clk);
 
-    // ring reset alone during a configuration write
-    for (int trial = 0; trial < 4; trial++) begin
-      logic [31:0] old_control;
-      logic [31:0] new_control;
+    // ring reset swept in 1 ns steps from 25 ns before to 5 ns after the edge that raises a write request
+    writes_kept = 0;
+    writes_lost = 0;
+    for (int step = 0; step < 62; step++) begin
+      bit park;
+      logic [11:0] address;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      realtime raise_time;
       int normal;
-      old_control = control_word(0, 1, 5 + trial);
-      new_control = control_word(0, 2, 30 + trial);
-      ring_write(12'h108, old_control);
+      park = step % 2;
+      address = park ? 12'h209 : 12'h108;
+      old_value = park ? 32'h0909_0000 + step : control_word(0, 1, 1 + step);
+      new_value = park ? 32'h0a0a_0000 + step : control_word(0, 2, 100 + step);
+      ring_write(address, old_value);
       run_traffic(20);
       @(negedge ring_clk);
-      ring_slots.push_back(request_frame(1, 12'h108, new_control));
-      wait (ring_slots.size() == 0);
-      #(5.0 + 9.0 * trial);
-      ring_rst_n <= 0;
+      ring_slots.push_back(request_frame(1, address, new_value));
+      raise_time = $realtime + 25.0;
+
+      // 0.25 ns off the grid, so the pin never moves on a ring_clk edge
+      #(0.25 + step / 2);
+      ring_rst_n = 0;
       repeat (5) @(negedge ring_clk);
       ring_rst_n <= 1;
+      expect_true(request_edge > raise_time - 20.01 && request_edge < raise_time - 19.99, "write request not driven at the expected edge");
       for (int i = 0; i < 3; i++)
         ring_slots.push_back(request_frame(0, 12'h000, 0));
       repeat (40) @(negedge ring_clk);
@@ -1449,11 +1897,19 @@ module gneiss_ctx_tb;
           normal++;
       expect_true(normal == 1, $sformatf("%0d normal answers to requests after ring reset, expected 1", normal));
       ring_answers.delete();
-      ring_read(12'h108, value);
-      expect_true(value == old_control || value == new_control, $sformatf("control after ring reset reads %h", value));
+      ring_read(address, value);
+      expect_true(value == old_value || value == new_value,
+        $sformatf("%h after a ring reset %0.2f ns from the request edge reads %h, expected %h or %h", address,
+          step / 2 - 24.75, value, old_value, new_value));
+      if (value == new_value)
+        writes_kept++;
+      else
+        writes_lost++;
       ring_read(12'h114, value);
       expect_true(value[15:0] == control_word(1, 1, 3), $sformatf("context 20 control after ring reset reads %h", value));
     end
+    $display("writes cut by a ring reset: %0d took effect, %0d did not", writes_kept, writes_lost);
+    expect_true(writes_kept > 0 && writes_lost > 0, "the ring reset sweep missed one of the two outcomes");
     pause_traffic();
     expect_true(model.ring_passed > 100, "too few frames passed through the node");
     $display("ring: %0d frames passed, %0d answers", model.ring_passed, model.ring_responses);
@@ -1852,7 +2308,7 @@ module gneiss_ctx_tb;
           logic [31:0] value;
           repeat (random_range(10, 30)) @(negedge ring_clk);
           for (int c = 0; c < CONTEXTS; c++) begin
-            if (bench_stopped[c] && !model.enabled[c] && !model.enable_uncertain[c] && discard_until[c] != NEVER &&
+            if (bench_stopped[c] && !model.enabled[c] && !model.enable_uncertain[c] && !park_queued(c) &&
                 now > stopped_at[c] + 200) begin
               ring_write(12'h100 + c, control_word(1, priority_levels[c], quotas[c]));
               bench_stopped[c] = 0;
@@ -1904,6 +2360,7 @@ module gneiss_ctx_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("sender_delay=%d", sender_delay));
     void'($urandom(seed));
     start_up();
     case (test_name)
