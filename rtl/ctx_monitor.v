@@ -10,7 +10,7 @@ module ctx_monitor #(
   input [31:0] snoop_addr,
 
   input event_q_valid,
-  input [CW-1:0] event_q_context,
+  input [CONTEXTS-1:0] event_q_hot,
   input [2:0] event_q_kind,
   input [31:0] event_q_addr,
 
@@ -56,7 +56,7 @@ module ctx_monitor #(
       reg waiting_flag;
       reg match;
 
-      wire event_here = event_q_context == NUMBER;
+      wire event_here = event_q_hot[i];
       wire arm_here = event_arm & event_here;
       wire gated_clk;
 

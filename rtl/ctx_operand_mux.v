@@ -6,6 +6,7 @@ module ctx_operand_mux #(
   input [CONTEXTS/8*32-1:0] bank_rs1_data,
   input [CONTEXTS/8*32-1:0] bank_rs2_data,
   input [CW-1:0] read_q_context,
+  input [CONTEXTS-1:0] read_q_hot,
   input [4:0] read_q_rs1,
   input [4:0] read_q_rs2,
   input port_wb_valid,
@@ -26,7 +27,7 @@ wire [BANKS-1:0] bank_select;
 
 generate
   for (bank = 0; bank < BANKS; bank = bank + 1) begin : decode
-    assign bank_select[bank] = read_q_context[CW-1:3] == bank;
+    assign bank_select[bank] = |read_q_hot[8*bank+7:8*bank];
   end
 endgenerate
 

@@ -13,6 +13,7 @@ module ctx_pipe_port #(
   input pipe_read_load,
   output reg read_q_valid,
   output reg [CW-1:0] read_q_context,
+  output reg [CONTEXTS-1:0] read_q_hot,
   output reg [4:0] read_q_rs1,
   output reg [4:0] read_q_rs2,
   output reg [4:0] read_q_rd,
@@ -39,6 +40,7 @@ module ctx_pipe_port #(
   input event_in_range,
   output reg event_q_valid,
   output reg [CW-1:0] event_q_context,
+  output reg [CONTEXTS-1:0] event_q_hot,
   output reg [2:0] event_q_kind,
   output reg [4:0] event_q_reg,
   output reg [31:0] event_q_pc,
@@ -66,6 +68,21 @@ module ctx_pipe_port #(
       read_q_valid <= pipe_read_valid;
     end
   end
+
+  // The read and event contexts are also kept one-hot, so that the
+  // per-context logic behind them sees a flop of its own instead of a
+  // decoder behind a buffered fanout. Out-of-range contexts decode to zero.
+  genvar row;
+  generate
+    for (row = 0; row < CONTEXTS; row = row + 1) begin : hot
+      localparam [CW-1:0] NUMBER = row;
+
+      always @(posedge clk) begin
+        read_q_hot[row] <= pipe_read_context == NUMBER;
+        event_q_hot[row] <= pipe_event_context == NUMBER;
+      end
+    end
+  endgenerate
 
   always @(posedge clk) begin
     read_q_context <= pipe_read_context;

@@ -7,9 +7,6 @@ module ctx_rf_bank #(
   input [2:0] read_slot,
   input [4:0] read_rs1,
   input [4:0] read_rs2,
-  input [2:0] read_q_slot,
-  input [4:0] read_q_rs1,
-  input [4:0] read_q_rs2,
   output [31:0] read_rs1_data,
   output [31:0] read_rs2_data,
   input wb_valid,
@@ -150,7 +147,18 @@ ctx_rf_macro u_macro_rs2 (
 // every select below comes from registers, so the macro data passes only
 // the final and-or
 wire [127:0] macro_word = {rs2_word, rs1_word};
-wire [9:0] read_q_reg = {read_q_rs2, read_q_rs1};
+// The bank keeps its own copy of the read fields for the bypass compare,
+// loaded only when the bank is read. A shared copy needed a buffer tree of
+// some 200 ps, and the bypass of an unread bank is never selected.
+reg [2:0] read_q_slot;
+reg [9:0] read_q_reg;
+
+always @(posedge clk) begin
+  if (read_enable) begin
+    read_q_slot <= read_slot;
+    read_q_reg <= {read_rs2, read_rs1};
+  end
+end
 wire [63:0] read_data;
 
 generate

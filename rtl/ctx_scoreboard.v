@@ -7,6 +7,7 @@ module ctx_scoreboard #(
 
   input read_q_valid,
   input [CW-1:0] read_q_context,
+  input [CONTEXTS-1:0] read_q_hot,
   input [4:0] read_q_rs1,
   input [4:0] read_q_rs2,
   input [4:0] read_q_rd,
@@ -22,6 +23,7 @@ module ctx_scoreboard #(
 
   input event_q_valid,
   input [CW-1:0] event_q_context,
+  input [CONTEXTS-1:0] event_q_hot,
   input [2:0] event_q_kind,
   input [4:0] event_q_reg,
 
@@ -40,9 +42,33 @@ module ctx_scoreboard #(
   wire [4*ROWS-1:0] valid_table;
   wire [20*ROWS-1:0] register_table;
 
+  // row look-ups by one-hot context
+  reg [3:0] read_valid;
+  reg [19:0] read_registers;
+  reg [3:0] event_valid_entries;
+  reg [19:0] event_registers;
+  reg [3:0] head_valid_entries;
+  reg [19:0] head_registers;
+  integer row;
+
+  always @(*) begin
+    read_valid = 4'd0;
+    read_registers = 20'd0;
+    event_valid_entries = 4'd0;
+    event_registers = 20'd0;
+    head_valid_entries = 4'd0;
+    head_registers = 20'd0;
+    for (row = 0; row < N; row = row + 1) begin
+      read_valid = read_valid | (valid_table[4*row+:4] & {4{read_q_hot[row]}});
+      read_registers = read_registers | (register_table[20*row+:20] & {20{read_q_hot[row]}});
+      event_valid_entries = event_valid_entries | (valid_table[4*row+:4] & {4{event_q_hot[row]}});
+      event_registers = event_registers | (register_table[20*row+:20] & {20{event_q_hot[row]}});
+      head_valid_entries = head_valid_entries | (valid_table[4*row+:4] & {4{head_hot[row]}});
+      head_registers = head_registers | (register_table[20*row+:20] & {20{head_hot[row]}});
+    end
+  end
+
   // read check
-  wire [3:0] read_valid = valid_table[4*read_q_context+:4];
-  wire [19:0] read_registers = register_table[20*read_q_context+:20];
   wire [3:0] read_hit;
   wire [3:0] read_free;
 
@@ -71,20 +97,8 @@ module ctx_scoreboard #(
   // return match
   wire [CW-1:0] head_context = head_tag[CW+4:5];
   wire [4:0] head_register = head_tag[4:0];
-  reg [3:0] head_valid_entries;
-  reg [19:0] head_registers;
   wire [3:0] head_hit;
   wire [BANKS-1:0] head_bank;
-  integer row;
-
-  always @(*) begin
-    head_valid_entries = 4'd0;
-    head_registers = 20'd0;
-    for (row = 0; row < N; row = row + 1) begin
-      head_valid_entries = head_valid_entries | (valid_table[4*row+:4] & {4{head_hot[row]}});
-      head_registers = head_registers | (register_table[20*row+:20] & {20{head_hot[row]}});
-    end
-  end
 
   generate
     for (j = 0; j < 4; j = j + 1) begin : head_entry
@@ -110,8 +124,6 @@ module ctx_scoreboard #(
   wire event_park = event_q_valid & ((event_q_kind == LOAD) | (event_q_kind == MISS));
   wire event_miss = event_q_valid & (event_q_kind == MISS);
   wire event_cancel = event_q_valid & (event_q_kind == CANCEL);
-  wire [3:0] event_valid_entries = valid_table[4*event_q_context+:4];
-  wire [19:0] event_registers = register_table[20*event_q_context+:20];
   wire [3:0] event_hit;
 
   generate
@@ -149,9 +161,9 @@ module ctx_scoreboard #(
       reg wait_free;
       reg parked_flag;
 
-      wire read_here = read_q_context == NUMBER;
+      wire read_here = read_q_hot[i];
       wire head_here = head_hot[i];
-      wire event_here = event_q_context == NUMBER;
+      wire event_here = event_q_hot[i];
 
       wire [3:0] clear = ({4{head_clear & head_here}} & head_hit) | ({4{event_cancel & event_here}} & event_hit);
       wire [3:0] fill = {4{allocate & read_here}} & read_free;

@@ -12,6 +12,7 @@ module ctx_select #(
 
   input event_q_valid,
   input [CW-1:0] event_q_context,
+  input [CONTEXTS-1:0] event_q_hot,
   input [2:0] event_q_kind,
 
   input cfg_ctrl_write,
@@ -220,7 +221,7 @@ module ctx_select #(
       reg count_nonzero;
       reg resume_flag;
 
-      wire event_here = event_q_context == NUMBER;
+      wire event_here = event_q_hot[i];
       wire config_here = cfg_ctrl_write & (cfg_ctrl_context == NUMBER);
       wire stop_here = event_stop & event_here;
       wire reload_here = level_reload[level_number];

@@ -170,6 +170,7 @@ module gneiss_ctx (
   // pipeline port
   wire read_q_valid;
   wire [CW-1:0] read_q_context;
+  wire [CONTEXTS-1:0] read_q_hot;
   wire [4:0] read_q_rs1;
   wire [4:0] read_q_rs2;
   wire [4:0] read_q_rd;
@@ -183,6 +184,7 @@ module gneiss_ctx (
 
   wire event_q_valid;
   wire [CW-1:0] event_q_context;
+  wire [CONTEXTS-1:0] event_q_hot;
   wire [2:0] event_q_kind;
   wire [4:0] event_q_reg;
   wire [31:0] event_q_pc;
@@ -205,6 +207,7 @@ module gneiss_ctx (
     .pipe_read_load(pipe_read_load),
     .read_q_valid(read_q_valid),
     .read_q_context(read_q_context),
+    .read_q_hot(read_q_hot),
     .read_q_rs1(read_q_rs1),
     .read_q_rs2(read_q_rs2),
     .read_q_rd(read_q_rd),
@@ -229,6 +232,7 @@ module gneiss_ctx (
     .event_in_range(event_in_range),
     .event_q_valid(event_q_valid),
     .event_q_context(event_q_context),
+    .event_q_hot(event_q_hot),
     .event_q_kind(event_q_kind),
     .event_q_reg(event_q_reg),
     .event_q_pc(event_q_pc),
@@ -278,6 +282,7 @@ module gneiss_ctx (
     .reset(core_reset),
     .read_q_valid(read_q_valid),
     .read_q_context(read_q_context),
+    .read_q_hot(read_q_hot),
     .read_q_rs1(read_q_rs1),
     .read_q_rs2(read_q_rs2),
     .read_q_rd(read_q_rd),
@@ -291,6 +296,7 @@ module gneiss_ctx (
     .return_write(return_write),
     .event_q_valid(event_q_valid),
     .event_q_context(event_q_context),
+    .event_q_hot(event_q_hot),
     .event_q_kind(event_q_kind),
     .event_q_reg(event_q_reg),
     .parked(parked)
@@ -303,7 +309,7 @@ module gneiss_ctx (
     .snoop_valid(snoop_valid),
     .snoop_addr(snoop_addr),
     .event_q_valid(event_q_valid),
-    .event_q_context(event_q_context),
+    .event_q_hot(event_q_hot),
     .event_q_kind(event_q_kind),
     .event_q_addr(event_q_addr),
     .waiting(waiting)
@@ -325,6 +331,7 @@ module gneiss_ctx (
     .skid_valid(issue_skid_valid),
     .event_q_valid(event_q_valid),
     .event_q_context(event_q_context),
+    .event_q_hot(event_q_hot),
     .event_q_kind(event_q_kind),
     .cfg_ctrl_write(cfg_ctrl_write),
     .cfg_ctrl_context(cfg_ctrl_context),
@@ -384,9 +391,6 @@ module gneiss_ctx (
         .read_slot(pipe_read_context[2:0]),
         .read_rs1(pipe_read_rs1),
         .read_rs2(pipe_read_rs2),
-        .read_q_slot(read_q_context[2:0]),
-        .read_q_rs1(read_q_rs1),
-        .read_q_rs2(read_q_rs2),
         .read_rs1_data(bank_rs1_data[32*b+31:32*b]),
         .read_rs2_data(bank_rs2_data[32*b+31:32*b]),
         .wb_valid(wb_q_bank_valid[b]),
@@ -407,6 +411,7 @@ module gneiss_ctx (
     .bank_rs1_data(bank_rs1_data),
     .bank_rs2_data(bank_rs2_data),
     .read_q_context(read_q_context),
+    .read_q_hot(read_q_hot),
     .read_q_rs1(read_q_rs1),
     .read_q_rs2(read_q_rs2),
     .port_wb_valid(pipe_wb_valid & ~core_reset),
