@@ -43,30 +43,48 @@ module ctx_scoreboard #(
   wire [20*ROWS-1:0] register_table;
 
   // row look-ups by one-hot context
-  reg [3:0] read_valid;
-  reg [19:0] read_registers;
-  reg [3:0] event_valid_entries;
-  reg [19:0] event_registers;
-  reg [3:0] head_valid_entries;
-  reg [19:0] head_registers;
-  integer row;
+  // Each field bit gathers its 64 row terms into a vector and reduces it, so
+  // that synthesis builds a balanced OR tree instead of a chain.
+  wire [3:0] read_valid;
+  wire [19:0] read_registers;
+  wire [3:0] event_valid_entries;
+  wire [19:0] event_registers;
+  wire [3:0] head_valid_entries;
+  wire [19:0] head_registers;
 
-  always @(*) begin
-    read_valid = 4'd0;
-    read_registers = 20'd0;
-    event_valid_entries = 4'd0;
-    event_registers = 20'd0;
-    head_valid_entries = 4'd0;
-    head_registers = 20'd0;
-    for (row = 0; row < N; row = row + 1) begin
-      read_valid = read_valid | (valid_table[4*row+:4] & {4{read_q_hot[row]}});
-      read_registers = read_registers | (register_table[20*row+:20] & {20{read_q_hot[row]}});
-      event_valid_entries = event_valid_entries | (valid_table[4*row+:4] & {4{event_q_hot[row]}});
-      event_registers = event_registers | (register_table[20*row+:20] & {20{event_q_hot[row]}});
-      head_valid_entries = head_valid_entries | (valid_table[4*row+:4] & {4{head_hot[row]}});
-      head_registers = head_registers | (register_table[20*row+:20] & {20{head_hot[row]}});
+  genvar field;
+  genvar line;
+  generate
+    for (field = 0; field < 24; field = field + 1) begin : lookup
+      wire [N-1:0] read_terms;
+      wire [N-1:0] event_terms;
+      wire [N-1:0] head_terms;
+
+      for (line = 0; line < N; line = line + 1) begin : term
+        wire bit_value;
+
+        if (field < 4) begin : valid_source
+          assign bit_value = valid_table[4*line+field];
+        end else begin : register_source
+          assign bit_value = register_table[20*line+field-4];
+        end
+
+        assign read_terms[line] = bit_value & read_q_hot[line];
+        assign event_terms[line] = bit_value & event_q_hot[line];
+        assign head_terms[line] = bit_value & head_hot[line];
+      end
+
+      if (field < 4) begin : valid_bit
+        assign read_valid[field] = |read_terms;
+        assign event_valid_entries[field] = |event_terms;
+        assign head_valid_entries[field] = |head_terms;
+      end else begin : register_bit
+        assign read_registers[field-4] = |read_terms;
+        assign event_registers[field-4] = |event_terms;
+        assign head_registers[field-4] = |head_terms;
+      end
     end
-  end
+  endgenerate
 
   // read check
   wire [3:0] read_hit;
