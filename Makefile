@@ -16,7 +16,7 @@ OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all tech synth floorplan scan pdn place cts route finish sizes bench mutants early check-layout check-layout-bad ci model clean FORCE
+.PHONY: all tech synth floorplan scan pdn place cts route finish gds sizes bench mutants early check-layout check-layout-bad ci model clean FORCE
 
 all: place
 
@@ -79,9 +79,13 @@ $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/stamps/place
 	$(OPENROAD) -log $(BUILD_DIR)/logs/5_place.log flow/place.tcl
 
 # clock tree, routing and finishing
+VIEW_CORNERS := ss tt ff
+PYTHON_EXE ?= python3
+
 cts: $(BUILD_DIR)/6_cts.odb
 route: $(BUILD_DIR)/7_route.odb
-finish: $(BUILD_DIR)/8_finish.odb
+finish: $(BUILD_DIR)/final.odb $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/final_$(corner).lib) $(BUILD_DIR)/final.gds
+gds: $(BUILD_DIR)/final.gds
 
 $(BUILD_DIR)/stamps/cts: flow/cts.tcl $(BUILD_DIR)/5_place.odb $(TECH) $(SDC) FORCE
 	$(call stamp)
@@ -98,8 +102,21 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/stamps/route
 $(BUILD_DIR)/stamps/finish: flow/finish.tcl $(BUILD_DIR)/7_route.odb $(TECH) $(SDC) FORCE
 	$(call stamp)
 
-$(BUILD_DIR)/8_finish.odb: $(BUILD_DIR)/stamps/finish
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/stamps/finish
 	$(OPENROAD) -log $(BUILD_DIR)/logs/8_finish.log flow/finish.tcl
+
+# Each corner's SPEF and timing view come from a session of their own.
+$(BUILD_DIR)/stamps/views_%: flow/finish.tcl $(BUILD_DIR)/final.odb $(TECH) $(SDC) FORCE
+	$(call stamp,CORNER=$*)
+
+$(BUILD_DIR)/final_%.lib: $(BUILD_DIR)/stamps/views_%
+	CORNER=$* $(OPENROAD) -log $(BUILD_DIR)/logs/8_views_$*.log flow/finish.tcl
+
+$(BUILD_DIR)/stamps/gds: flow/gds.py $(BUILD_DIR)/final.odb $(TECH) FORCE
+	$(call stamp)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/stamps/gds
+	$(PYTHON_EXE) flow/gds.py
 
 # trial synthesis at every accepted context count
 sizes: runs/synthesis_sizes.csv
@@ -132,7 +149,18 @@ check-layout: $(BUILD_DIR)/5_place.odb
 check-layout-bad: $(BUILD_DIR)/5_place.odb
 	$(MAKE) -f tests/Makefile check-layout-bad THREADS=$(THREADS)
 
-ci: mutants early check-layout check-layout-bad
+ci: mutants early check-layout check-layout-bad reset-sim reset-sim-bad vt-share-place vt-share-bad
+
+vt-share-place: $(BUILD_DIR)/5_place.odb
+	$(MAKE) vt-share DB=$(BUILD_DIR)/5_place.odb
+
+# Full sign-off of the finished layout, then the project's own checks on it. The verdict of the
+# sign-off run decides the exit status, but the own checks run whatever it is.
+signoff: $(BUILD_DIR)/final.odb
+	status=0; \
+	signoff run signoff/gneiss_ctx.toml -j $(THREADS) --out build/signoff/gneiss_ctx || status=$$?; \
+	$(MAKE) checks rc-correlation endpoint-slack DB=$(BUILD_DIR)/final.odb THREADS=$(THREADS) || status=1; \
+	exit $$status
 
 model:
 	$(MAKE) -C model
@@ -142,3 +170,7 @@ clean:
 
 # project checks
 include flow/checks.mk
+include flow/timing.mk
+
+# the final layout check waits for the layout
+check-final: $(BUILD_DIR)/final.odb

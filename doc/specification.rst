@@ -245,3 +245,11 @@ on-chip variation about 50 ps on a full-cycle path, which leaves about
 
 Port budgets count from the mean clock arrival at the registers, so they
 follow the clock tree.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0c63dc8. From then on an RTL change needs a
+reason from a report, a review or a failing test, and its commit names that
+reason. The outline at freeze (201.312 x 134.190 um, 27,014 um2) is held as
+a die-area goal of the sign-off configuration.

@@ -60,6 +60,66 @@ no global routing has been run, so there is no overflow or DRC figure yet.
      - not run
      - 12,738
      - first_placement.rst
+   * - P5
+     - 9069913 (threads 8)
+     - placement
+     - -0.3
+     - -0.3
+     - not run
+     - not run
+     - not run
+     - 12,604
+     - return_queue_store.rst
+   * - C1
+     - 9069913 (clock tree at threads 4, outside make)
+     - clock tree
+     - -0.5
+     - -2.1
+     - met (SS and FF)
+     - not run
+     - not run
+     - 13,674
+     - global_route_detours.rst
+   * - G1
+     - 9069913, from C1 (adjustment 0.3)
+     - global route, no repair
+     - -271.1
+     - -183,796
+     - -4.3
+     - 0
+     - not run
+     - 13,674
+     - global_route_detours.rst
+   * - G2
+     - 9069913, from C1 (adjustments 0.5, 0.3, 0.1)
+     - global route, no repair
+     - -101.0
+     - -31,893
+     - met
+     - 0
+     - not run
+     - 13,674
+     - global_route_detours.rst
+   * - P6
+     - 647ab44 (threads 8)
+     - placement
+     - -4.9
+     - -37.9
+     - not run
+     - not run
+     - not run
+     - 13,100
+     - global_route_detours.rst
+   * - C2
+     - 647ab44 (threads 8)
+     - clock tree
+     - -30.9
+     - -10,478
+     - met (SS and FF)
+     - not run
+     - not run
+     - 13,682
+     - scoreboard_chain.rst
 
 Synthesis sizes are in synthesis_sizes.csv and sizing.rst. The files
 place_*.txt are excerpts of run P4, and place.png is its layout.

@@ -77,3 +77,8 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# outline of the design at RTL freeze (201.312 x 134.190 um)
+[[goal]]
+figure = "die_area_um2"
+max = 27015
