@@ -172,5 +172,6 @@ clean:
 include flow/checks.mk
 include flow/timing.mk
 
-# the final layout check waits for the layout
+# the final layout check waits for the layout, and the SLVT case for the technology set-up
 check-final: $(BUILD_DIR)/final.odb
+vt-share-bad: $(TECH_DIR)/settings.tcl
