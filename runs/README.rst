@@ -3,8 +3,10 @@ Runs
 
 Every run is at the slow corner (SS LVT and SLVT, 0.63 V, 100 C) with the
 ``func`` constraints, 5% derates (10% on the macros) and 33 ps of setup
-uncertainty. Placement runs have ideal clocks, so hold is not yet judged, and
-no global routing has been run, so there is no overflow or DRC figure yet.
+uncertainty. Placement runs have ideal clocks, so hold is not judged there.
+Clock-tree and global-route runs propagate the clock, judge hold at FF as well,
+and use placement or global-route parasitics. No run has reached detailed
+routing, so there is no DRC figure yet.
 
 .. list-table::
    :header-rows: 1
@@ -120,6 +122,41 @@ no global routing has been run, so there is no overflow or DRC figure yet.
      - not run
      - 13,682
      - scoreboard_chain.rst
+   * - P7
+     - 0c63dc8 (threads 8)
+     - placement
+     - 0.0 (worst +8.1)
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 12,834
+     - scoreboard_chain.rst
+   * - C3
+     - 0c63dc8 (threads 8)
+     - clock tree
+     - -0.3
+     - -0.4
+     - met (SS and FF)
+     - not run
+     - not run
+     - 13,390
+     - cts_*.txt
+   * - G3
+     - 0c63dc8, from C3 (adjustments 0.5, 0.5, 0.35, 0.1, 0, 0)
+     - global route, before repair
+     - -189.6
+     - -110,169
+     - -20.1 (FF)
+     - 0
+     - not run
+     - 13,390
+     - groute_congestion.txt
+
+Run G3's repair at global route and its detailed routing did not end within
+the session, so the flow has not yet reached a routed database, a GDS or a
+full sign-off run of this RTL.
 
 Synthesis sizes are in synthesis_sizes.csv and sizing.rst. The files
-place_*.txt are excerpts of run P4, and place.png is its layout.
+place_*.txt are excerpts of run P7 and place.png is its layout, cts_*.txt
+are excerpts of run C3, and groute_congestion.txt of run G3.

@@ -78,7 +78,7 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# outline of the design at RTL freeze (201.312 x 134.190 um)
+# outline of the design at RTL freeze (198.882 x 132.570 um)
 [[goal]]
 figure = "die_area_um2"
-max = 27015
+max = 26366
