@@ -153,9 +153,11 @@ routing, so there is no DRC figure yet.
      - 13,390
      - groute_congestion.txt
 
-Run G3's repair at global route and its detailed routing did not end within
-the session, so the flow has not yet reached a routed database, a GDS or a
-full sign-off run of this RTL.
+Run G3's repair at global route was stopped unfinished after about 50
+minutes, so the flow has not yet reached a routed database, a GDS or a full
+sign-off run of this RTL. Its worst paths before repair are the scoreboard's
+park and wait flags behind the head look-up, with weak drivers on 13 to 21 fF
+of routed wire and 40 ps of adverse clock skew.
 
 Synthesis sizes are in synthesis_sizes.csv and sizing.rst. The files
 place_*.txt are excerpts of run P7 and place.png is its layout, cts_*.txt

@@ -61,7 +61,7 @@ Open:
 - Routing and everything after it. Run G3's global route has no overflow
   but loses 190 ps of setup against the clock tree, because long nets under
   and around the banks detour (runs/global_route_detours.rst). Its repair at
-  global route and the detailed route did not end within the session, so
+  global route was stopped unfinished after about 50 minutes, so
   there is no routed database, antenna result, fill, GDS, extracted timing,
   power or IR figure, and `make signoff` has not yet run end to end. The
   stages exist (flow/route.tcl, flow/finish.tcl, flow/gds.py) but have not
