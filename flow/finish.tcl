@@ -65,7 +65,12 @@ read_db $build_dir/7_route.odb
 set block [ord::get_db_block]
 
 # fill and decap
-filler_placement $fill_cells
+# The list names the LVT cells, and the placer wants fill of the same implant beside SLVT cells.
+set fill_masters {}
+foreach cell $fill_cells {
+  lappend fill_masters $cell [regsub {_L$} $cell _SL]
+}
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
@@ -112,5 +117,5 @@ set ::env(QT_QPA_PLATFORM) offscreen
 gui::show "" false
 save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/Welltap false} -display_option {Instances/Physical/Endcap false} \
-  -display_option {Instances/Physical/Fill cell false} \
+  -display_option {{Instances/Physical/Fill cell} false} \
   [file normalize $reports/route.png]

@@ -26,7 +26,13 @@ cell_gds = [
     os.path.join(platform, "gds", re.sub(r"_1x_", "_", os.path.basename(lef))[: -len(".lef")] + ".gds")
     for lef in cell_lefs
 ]
-macros = [os.path.basename(lef)[: -len(".lef")] for lef in macro_lefs]
+
+# macro outlines from the LEF SIZE statement, in um
+outlines = {}
+for lef in macro_lefs:
+    with open(lef) as text:
+        for name, width, height in re.findall(r"^MACRO (\S+).*?^\s*SIZE ([\d.]+) BY ([\d.]+)", text.read(), re.M | re.S):
+            outlines[name] = kdb.DBox(0, 0, float(width), float(height))
 
 # The platform's layer map comes from its .lyt. Its LEF paths count from the DEF's folder, and a
 # DEF read without the technology LEF loses every via with only a warning, so they are replaced
@@ -42,19 +48,14 @@ layout.read(os.path.join(build_dir, "final.def"), options)
 top = layout.cell(top_name)
 outline_layer = layout.layer(235, 0)
 
-# The register files have no GDS and stay black boxes with their LEF outline. Every other cell
-# is emptied here and filled from the cell library's GDS.
-outlines = {}
+# The register files have no GDS and stay black boxes that hold only their LEF outline. Every
+# other cell is emptied here and filled from the cell library's GDS.
 for cell in layout.each_cell():
-    if cell.cell_index() == top.cell_index() or cell.name.startswith("VIA_"):
-        continue
-    if cell.name in macros:
-        outlines[cell.name] = cell.bbox_per_layer(outline_layer)
-    cell.clear()
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
 for name, box in outlines.items():
-    if box.empty():
-        sys.exit(f"gds: {name} has no outline in the DEF view")
-    layout.cell(name).shapes(outline_layer).insert(box)
+    if layout.has_cell(name):
+        layout.cell(name).shapes(outline_layer).insert(box)
 
 for path in cell_gds:
     layout.read(path)
@@ -67,16 +68,19 @@ errors = []
 for cell in merged.each_cell():
     if cell.name != top_name and cell.parent_cells() == 0:
         errors.append(f"orphan cell {cell.name}")
-    if cell.name not in macros and cell.is_empty():
+    if cell.name not in outlines and cell.is_empty():
         errors.append(f"cell {cell.name} has no GDS")
 
-# vias of the signal and supply routing, V1 (21/0) to V8 (85/0)
+# cuts of the signal and supply routing, V1 (21/0) to V8 (85/0), outside the cells
 merged_top = merged.cell(top_name)
 for name, number in [("V1", 21), ("V2", 25), ("V3", 35), ("V4", 45), ("V5", 55), ("V6", 65), ("V7", 75), ("V8", 85)]:
     layer = merged.find_layer(number, 0)
     count = 0
     if layer is not None:
         shapes = merged_top.begin_shapes_rec(layer)
+        shapes.unselect_all_cells()
+        shapes.select_cells("VIA_*")
+        shapes.select_cells([merged_top.cell_index()])
         while not shapes.at_end():
             count += 1
             shapes.next()
