@@ -83,7 +83,7 @@ proc read_spef_totals {path} {
           set net [dict get $names $net]
         }
         set net [plain $net]
-        set ground 0.0
+        set total [lindex [split [lindex $fields 2] :] 0]
         set coupling 0.0
         set resistance 0.0
         set section net
@@ -98,7 +98,9 @@ proc read_spef_totals {path} {
         set section conn
       }
       *END {
-        dict set totals $net [list [expr {$ground * $cap_scale}] [expr {$coupling * $cap_scale}] [expr {$resistance * $res_scale}]]
+        # The estimate's SPEF leaves the caps of pin nodes out of its *CAP lines but not out of
+        # the net total, so the ground part is taken as the total less the coupling.
+        dict set totals $net [list [expr {($total - $coupling) * $cap_scale}] [expr {$coupling * $cap_scale}] [expr {$resistance * $res_scale}]]
         set section ""
       }
       default {
@@ -111,11 +113,8 @@ proc read_spef_totals {path} {
             }
           }
           cap {
-            set value [lindex [split [lindex $fields end] :] 0]
-            if {[llength $fields] == 3} {
-              set ground [expr {$ground + $value}]
-            } else {
-              set coupling [expr {$coupling + $value}]
+            if {[llength $fields] == 4} {
+              set coupling [expr {$coupling + [lindex [split [lindex $fields end] :] 0]}]
             }
           }
           res {
