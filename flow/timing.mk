@@ -10,6 +10,8 @@ LAYER_RC ?= $(FLOW_HOME)/platforms/asap7/setRC.tcl
 RCX_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 TIMING_DIR ?= $(BUILD_DIR)/timing
 
+# Make passes command-line variables such as SPEF to every recipe, so each script call below sets
+# its whole environment.
 EXTRACTED_SPEF = $(or $(SPEF),$(TIMING_DIR)/7_route.spef)
 TIMING_ENV = LAYER_RC=$(LAYER_RC) RCX_RULES=$(RCX_RULES)
 
@@ -28,14 +30,15 @@ $(TIMING_DIR)/stamps/groute_slack: $(GROUTE_DB) $(LAYER_RC) $(TECH) $(SDC) scrip
 	$(call stamp,$(GROUTE_DB))
 
 $(TIMING_DIR)/groute_slack.txt: $(TIMING_DIR)/stamps/groute_slack
-	ODB=$(GROUTE_DB) TABLE=$@ ESTIMATE_SPEF=$(TIMING_DIR)/groute_estimate.spef $(TIMING_ENV) \
+	ODB=$(GROUTE_DB) SPEF= ESTIMATE=global_routing CLOCKS=propagated TABLE=$@ \
+	  ESTIMATE_SPEF=$(TIMING_DIR)/groute_estimate.spef $(TIMING_ENV) \
 	  $(OPENROAD) -log $(TIMING_DIR)/groute_slack.log scripts/slack_table.tcl
 
 $(TIMING_DIR)/stamps/route_slack: $(ROUTE_DB) $(EXTRACTED_SPEF) $(TECH) $(SDC) scripts/slack_table.tcl FORCE
 	$(call stamp,$(ROUTE_DB) $(EXTRACTED_SPEF))
 
 $(TIMING_DIR)/route_slack.txt: $(TIMING_DIR)/stamps/route_slack
-	ODB=$(ROUTE_DB) SPEF=$(EXTRACTED_SPEF) TABLE=$@ $(TIMING_ENV) \
+	ODB=$(ROUTE_DB) SPEF=$(EXTRACTED_SPEF) CLOCKS=propagated TABLE=$@ ESTIMATE_SPEF= $(TIMING_ENV) \
 	  $(OPENROAD) -log $(TIMING_DIR)/route_slack.log scripts/slack_table.tcl
 
 # Placement is timed with ideal clocks and the clock tree with the placement estimate, as each
@@ -44,14 +47,14 @@ $(TIMING_DIR)/stamps/place_slack: $(PLACE_DB) $(LAYER_RC) $(TECH) $(SDC) scripts
 	$(call stamp,$(PLACE_DB))
 
 $(TIMING_DIR)/place_slack.txt: $(TIMING_DIR)/stamps/place_slack
-	ODB=$(PLACE_DB) ESTIMATE=placement CLOCKS=ideal TABLE=$@ $(TIMING_ENV) \
+	ODB=$(PLACE_DB) SPEF= ESTIMATE=placement CLOCKS=ideal TABLE=$@ ESTIMATE_SPEF= $(TIMING_ENV) \
 	  $(OPENROAD) -log $(TIMING_DIR)/place_slack.log scripts/slack_table.tcl
 
 $(TIMING_DIR)/stamps/cts_slack: $(CTS_DB) $(LAYER_RC) $(TECH) $(SDC) scripts/slack_table.tcl FORCE
 	$(call stamp,$(CTS_DB))
 
 $(TIMING_DIR)/cts_slack.txt: $(TIMING_DIR)/stamps/cts_slack
-	ODB=$(CTS_DB) ESTIMATE=placement TABLE=$@ $(TIMING_ENV) \
+	ODB=$(CTS_DB) SPEF= ESTIMATE=placement CLOCKS=propagated TABLE=$@ ESTIMATE_SPEF= $(TIMING_ENV) \
 	  $(OPENROAD) -log $(TIMING_DIR)/cts_slack.log scripts/slack_table.tcl
 
 # checks
@@ -69,14 +72,15 @@ stage-margins: $(foreach stage,place cts groute route,$(TIMING_DIR)/$(stage)_sla
 	  $(OPENROAD) -log $(TIMING_DIR)/stage_margins.log scripts/stage_margins.tcl
 
 # The check must fail on the routed database read with every extracted R and C scaled by 1.5, on a
-# table that has lost a tenth of its endpoints, and on a missing SPEF.
+# table that has lost a tenth of its endpoints, on a SPEF without every fiftieth net, and on a
+# missing SPEF.
 BAD_DIR = $(TIMING_DIR)/bad
 
 endpoint-slack-bad: $(TIMING_DIR)/groute_slack.txt $(TIMING_DIR)/route_slack.txt $(EXTRACTED_SPEF)
 	@mkdir -p $(BAD_DIR)
 	awk '/^\*D_NET/ { $$3 *= 1.5 } /^\*(CAP|RES)/ { scaled = 1 } /^\*(CONN|END)/ { scaled = 0 } \
 	  scaled && $$1 ~ /^[0-9]+$$/ { $$NF *= 1.5 } { print }' $(EXTRACTED_SPEF) > $(BAD_DIR)/scaled.spef
-	ODB=$(ROUTE_DB) SPEF=$(BAD_DIR)/scaled.spef TABLE=$(BAD_DIR)/scaled_slack.txt $(TIMING_ENV) \
+	ODB=$(ROUTE_DB) SPEF=$(BAD_DIR)/scaled.spef CLOCKS=propagated TABLE=$(BAD_DIR)/scaled_slack.txt ESTIMATE_SPEF= $(TIMING_ENV) \
 	  $(OPENROAD) scripts/slack_table.tcl > $(BAD_DIR)/scaled_slack.log
 	! ESTIMATE_TABLE=$(TIMING_DIR)/groute_slack.txt EXTRACTED_TABLE=$(BAD_DIR)/scaled_slack.txt \
 	  $(OPENROAD) scripts/endpoint_slack.tcl > $(BAD_DIR)/check_scaled.log
@@ -85,9 +89,14 @@ endpoint-slack-bad: $(TIMING_DIR)/groute_slack.txt $(TIMING_DIR)/route_slack.txt
 	! ESTIMATE_TABLE=$(TIMING_DIR)/groute_slack.txt EXTRACTED_TABLE=$(BAD_DIR)/thinned_slack.txt \
 	  $(OPENROAD) scripts/endpoint_slack.tcl > $(BAD_DIR)/check_thinned.log
 	grep -q '^FAIL endpoints' $(BAD_DIR)/check_thinned.log
-	! ODB=$(ROUTE_DB) SPEF=$(BAD_DIR)/missing.spef TABLE=$(BAD_DIR)/missing_slack.txt \
+	awk '/^\*D_NET/ { count++; dropped = count % 50 == 0 } !dropped { print } /^\*END/ { dropped = 0 }' \
+	  $(EXTRACTED_SPEF) > $(BAD_DIR)/holed.spef
+	! ODB=$(ROUTE_DB) SPEF=$(BAD_DIR)/holed.spef CLOCKS=propagated TABLE=$(BAD_DIR)/holed_slack.txt ESTIMATE_SPEF= \
+	  $(OPENROAD) scripts/slack_table.tcl > $(BAD_DIR)/check_holed.log
+	grep -q '^FAIL inputs: .* have no parasitics' $(BAD_DIR)/check_holed.log
+	! ODB=$(ROUTE_DB) SPEF=$(BAD_DIR)/missing.spef CLOCKS=propagated TABLE=$(BAD_DIR)/missing_slack.txt ESTIMATE_SPEF= \
 	  $(OPENROAD) scripts/slack_table.tcl > $(BAD_DIR)/check_missing.log
 	grep -q '^FAIL inputs' $(BAD_DIR)/check_missing.log
-	@echo "endpoint-slack-bad: the scaled SPEF, the thinned endpoint set and the missing SPEF all fail"
+	@echo "endpoint-slack-bad: the scaled SPEF, the thinned endpoint set, the holed SPEF and the missing SPEF all fail"
 
 .DEFAULT_GOAL := $(default_goal)

@@ -42,6 +42,10 @@ foreach layer $routing_layers {
   set estimate_r($layer) [expr {[est::layer_resistance [$tech findLayer $layer] $scene] * 1e-6}]
   set estimate_c($layer) [expr {[est::layer_capacitance [$tech findLayer $layer] $scene] * 1e9}]
 }
+# Vias are counted by their lower routing layer.
+foreach layer [concat M1 $routing_layers] {
+  set via_r($layer) [est::layer_resistance [[$tech findLayer $layer] getUpperLayer] $scene]
+}
 set wire_signal_r [expr {[est::wire_signal_resistance $scene] * 1e-6}]
 set wire_signal_c [expr {[est::wire_signal_capacitance $scene] * 1e9}]
 set wire_clock_r [expr {[est::wire_clk_resistance $scene] * 1e-6}]
@@ -376,7 +380,10 @@ foreach kind {signal clock} {
     set count [lindex $c_fit 0]
     if {[llength $r_fit] < 5 || [llength $c_fit] < 5 || $count < $fewest_nets} {
       if {$count > 0} {
-        puts [format "%-7s %-5s %5d  too few nets to fit" $kind $layer $count]
+        set all_r [expr {[dict exists $all_values(r) $layer] ? [format %.2f [dict get $all_values(r) $layer]] : "-"}]
+        set all_c [expr {[dict exists $all_values(c) $layer] ? [format %.4f [dict get $all_values(c) $layer]] : "-"}]
+        puts [format "%-7s %-5s %5d %11.2f %11s %8s %8s %10.4f %10s %8s %8s  too few nets, not judged" $kind $layer $count \
+          $estimate_r($layer) - - $all_r $estimate_c($layer) - - $all_c]
       }
       continue
     }
@@ -406,9 +413,20 @@ foreach line $fit_details {
   puts $line
 }
 
+proc via_resistance {lengths} {
+  global via_r
+  set sum 0.0
+  foreach {key count} $lengths {
+    if {[regexp {^via (\S+)$} $key -> layer] && [info exists via_r($layer)]} {
+      set sum [expr {$sum + $count * $via_r($layer)}]
+    }
+  }
+  return $sum
+}
+
 # placement wire values
 # Placement and the clock tree use one value for every layer. Its counterpart is the extracted
-# total over the routed length.
+# total, less the vias, over the routed length.
 foreach kind {signal clock} {
   set length_sum 0.0
   set r_sum 0.0
@@ -417,7 +435,7 @@ foreach kind {signal clock} {
     lassign $data net_kind lengths total vias ground coupling resistance
     if {$net_kind eq $kind} {
       set length_sum [expr {$length_sum + $total}]
-      set r_sum [expr {$r_sum + $resistance}]
+      set r_sum [expr {$r_sum + $resistance - [via_resistance $lengths]}]
       set c_sum [expr {$c_sum + $ground + $coupling}]
     }
   }
@@ -438,7 +456,8 @@ foreach {kind r c} [list signal $wire_signal_r $wire_signal_c clock $wire_clock_
 
 # whole nets
 # The estimate is compared net by net with the extraction, twice: as global routing estimated it,
-# and as the estimate's values per um give on the routed lengths. Their gap is the route itself.
+# and as the estimate's values per um give on the routed lengths and vias. Their gap is the route
+# itself.
 set counts {both 0}
 foreach quantity {c r} {
   set estimate_ratios($quantity) {}
@@ -454,9 +473,9 @@ dict for {name data} $nets {
   dict incr counts both
   lassign [dict get $estimate $name] estimate_ground estimate_coupling estimate_resistance
   set model_c 0.0
-  set model_r 0.0
+  set model_r [via_resistance $lengths]
   set fitted_c 0.0
-  set fitted_r 0.0
+  set fitted_r $model_r
   foreach layer $routing_layers {
     if {[dict exists $lengths $layer]} {
       set length [dict get $lengths $layer]

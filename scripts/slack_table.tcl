@@ -54,29 +54,31 @@ if {$spef eq ""} {
 }
 
 # A net that the SPEF leaves out would be timed as an ideal wire, so every one must be annotated.
-tee -quiet -file $table.annotation {report_parasitic_annotation -report_unannotated}
-set channel [open $table.annotation]
-set annotation [read $channel]
-close $channel
 # Dummy clock loads drive no net and are listed too, so only drivers with a load count.
 set block [ord::get_db_block]
-set unannotated 0
-foreach line [lrange [split $annotation \n] 1 end] {
-  if {![regexp {^\s+(\S+)$} $line -> name]} {
-    continue
+if {$spef ne ""} {
+  tee -quiet -file $table.annotation {report_parasitic_annotation -report_unannotated}
+  set channel [open $table.annotation]
+  set annotation [read $channel]
+  close $channel
+  set unannotated 0
+  foreach line [lrange [split $annotation \n] 1 end] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+      continue
+    }
+    set driver [$block findITerm $name]
+    if {$driver eq "NULL"} {
+      set driver [$block findBTerm $name]
+    }
+    set net [expr {$driver eq "NULL" ? "NULL" : [$driver getNet]}]
+    if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      incr unannotated
+    }
   }
-  set driver [$block findITerm $name]
-  if {$driver eq "NULL"} {
-    set driver [$block findBTerm $name]
+  if {$unannotated > 0} {
+    puts "FAIL inputs: $unannotated loaded drivers of $odb have no parasitics in $spef"
+    exit 1
   }
-  set net [expr {$driver eq "NULL" ? "NULL" : [$driver getNet]}]
-  if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
-    incr unannotated
-  }
-}
-if {$spef ne "" && $unannotated > 0} {
-  puts "FAIL inputs: $unannotated loaded drivers of $odb have no parasitics in $spef"
-  exit 1
 }
 
 # endpoints

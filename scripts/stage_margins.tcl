@@ -32,9 +32,9 @@ set reference [lindex $stages end 0]
 # The movement of an endpoint is its slack at the stage less its extracted slack, so a positive
 # figure is slack that the stage showed and extraction took away.
 puts "Setup slack at SS by stage against $reference, in ps"
-puts "critical endpoints: extracted slack below $critical_ps ps"
+puts "critical endpoints: slack below $critical_ps ps at $reference"
 puts ""
-puts "stage     endpoints    wns      tns  failing  critical  median  p95_all  p95_crit  p99_crit  max_crit"
+puts "stage           endpoints      wns       tns  failing  critical  median  p95_all  p95_crit  p99_crit  max_crit"
 foreach pair $stages {
   set stage [lindex $pair 0]
   set values [dict values $slacks($stage)]
@@ -64,6 +64,6 @@ foreach pair $stages {
   } else {
     lappend movement - - -
   }
-  puts [format "%-9s %9d %6.1f %8.0f %8d %9d %7s %8s %9s %9s %9s" $stage [dict size $slacks($stage)] $wns $tns $failing \
+  puts [format "%-15s %9d %8.1f %9.0f %8d %9d %7s %8s %9s %9s %9s" $stage [dict size $slacks($stage)] $wns $tns $failing \
     [llength $critical] {*}[lmap value $movement {expr {$value eq "-" ? "-" : [format %.1f $value]}}]]
 }
