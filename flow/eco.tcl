@@ -125,23 +125,27 @@ foreach net [$block getNets] {
 global_route -start_incremental
 est::set_parasitics_src placement
 
-# The far loads of long M2 and M3 wires can exceed the 320 ps slew limit in the extraction while
-# the resizer's wire estimate keeps them under it. A 20% slew margin and a buffer on every wire
-# over 100 um catch nearly all of them.
+# The routed stage's extraction equals sign-off's (run R3: the same 358.9 ps on the worst pin), so
+# the 5% slew margin only covers the estimates of the nets that the repair itself buffers. The
+# global-route stage repairs slew with a 30% margin, which is meant to leave nothing here.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -max_wire_length 100
+repair_design -slew_margin 5
 puts "eco: after repair_design, [sta::max_slew_violation_count] slew and\
   [sta::max_capacitance_violation_count] capacitance violations"
 
 set_case_analysis 0 [get_ports scan_en]
-set changed [repair_timing -setup -setup_margin 10]
+# Setup is repaired to zero slack on the same grounds: the routed stage's extraction gave sign-off's
+# own figure on R3 (+26.1 ps at SS).
+set changed [repair_timing -setup -setup_margin 0]
 puts "eco: setup repair in func changed the netlist: $changed, worst setup slack at ss\
   [format %.1f [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]] ps"
 
 # Hold is repaired with scan_en free, which takes in the shift paths, and then against the shift
-# SDC itself. The margin is that of the clock tree and global route stages and leaves room for
-# the detailed routes of the new buffers.
-set hold_margin 10
+# SDC itself. The routed stage's extraction is the sign-off's own and read hold at FF 1 ps under
+# sign-off's on R3 (+2.0 against +3.0 ps), so hold is repaired to zero slack on it. A margin
+# here would buffer the many short scan hops that end near it: a 20 ps margin at global route
+# found 6,705 endpoints under it on G5.
+set hold_margin 0
 unset_case_analysis [get_ports scan_en]
 set changed [repair_timing -hold -hold_margin $hold_margin]
 puts "eco: hold repair in func, scan_en free, changed the netlist: $changed"
@@ -165,7 +169,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $moved] new or resized cells to legalise, [llength $locked] cells locked"
-detailed_placement
+if {[llength $moved]} {
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -194,28 +200,40 @@ puts "eco: $dirty nets changed, $destroyed routed ones unrouted"
 global_route -end_incremental -congestion_report_file $reports/eco_groute_overflow.rpt
 
 # detailed routing
-# A pin that loses its access point stops the router with DRT-1231, also on nets that the repair
-# did not touch. The nets of such pins are unrouted as well and the route is run again.
-set attempt 0
-while {[catch {tee -variable route_log "detailed_route -output_drc $reports/eco_route_drc.rpt \
-    -droute_end_iter 8 -verbose 1"} message]} {
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {![llength $pins] || [incr attempt] > 3} {
-    error "detailed routing failed: $message"
+# With no cell and no net changed, the routed wiring stands as it is and the router does not run.
+# Otherwise the router runs to the end of its own schedule: a repair that leaves violations fails
+# the stage. A pin that loses its access point stops the router with DRT-1231, also on nets that
+# the repair did not touch. The nets of such pins are unrouted as well and the route is run again.
+if {![llength $moved] && !$dirty} {
+  puts "eco: the repair changed nothing, detailed routing skipped"
+  set channel [open $reports/route_drc_count.rpt]
+  set text [read $channel]
+  close $channel
+  if {![regexp {detailed route violations: (\d+)} $text match violations]} {
+    error "route_drc_count.rpt gives no violation count"
   }
-  foreach {match pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "DRT-1231 names $pin, which is no connected instance pin"
+} else {
+  set attempt 0
+  while {[catch {tee -variable route_log "detailed_route -output_drc $reports/eco_route_drc.rpt \
+      -verbose 1"} message]} {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if {![llength $pins] || [incr attempt] > 3} {
+      error "detailed routing failed: $message"
     }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    foreach {match pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "DRT-1231 names $pin, which is no connected instance pin"
+      }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "eco: $pin has no access point, net [[$iterm getNet] getName] unrouted, attempt $attempt"
     }
-    puts "eco: $pin has no access point, net [[$iterm getNet] getName] unrouted, attempt $attempt"
   }
+  set violations [detailed_route_num_drvs]
 }
-set violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
 set channel [open $reports/eco_drc_count.rpt w]
 puts $channel "detailed route violations before: $violations_before"
@@ -224,6 +242,10 @@ puts $channel "antenna violations: $antennas"
 close $channel
 puts "eco: $violations_before violations before, $violations after, $antennas antenna violations"
 
+if {![string is integer -strict $violations] || $violations > 0} {
+  write_db $build_dir/8_eco_failed.odb
+  error "the repaired route has $violations detailed-route violations, see $reports/eco_route_drc.rpt"
+}
 write_db $build_dir/8_eco.odb
 
 # timing after

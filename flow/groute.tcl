@@ -116,7 +116,13 @@ set_case_analysis 0 [get_ports scan_en]
 report_slack $reports/groute_slack_before_repair.rpt
 report_paths groute_before_repair
 unset_case_analysis [get_ports scan_en]
-repair_design
+# The global-route estimate reads short multi-pin nets 12 to 36% light in wire capacitance against
+# extraction (run R3: a NOR2x1 net of 12 loads, 17.6 fF estimated and 20.5 fF extracted), so their
+# far pins read up to 1.36 times the slew here. Every pin that broke the 320 ps limit after R3's
+# extraction read at least 240 ps here, and every pin over 304 ps at least 229 ps: repairing
+# to 30% under the limit (224 ps) is meant to leave the post-route repair nothing to buffer. On G5 this
+# margin added 92 buffers and resized 19 cells (0.1% of area).
+repair_design -slew_margin 30
 # Global routing times the critical endpoints up to 100 ps fast against extraction (99th
 # percentile on run R2 with the fitted layer values, mostly pin and via capacitance that the
 # estimate leaves out), so setup is repaired with that margin.
