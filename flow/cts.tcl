@@ -174,12 +174,13 @@ report_slack $reports/cts_slack_before_repair.rpt
 
 # timing repair
 # Setup in the func mode (scan_en held at 0), hold with scan_en free, so that the shift paths are
-# repaired too. The correlation asks 185 ps at this stage, but a repair to that margin had not
-# ended after 38 minutes on 1,511 endpoints (run C5). Placement already leaves the tree at about
-# +120 ps, and global routing repairs with the margin it needs against extraction, so the tree
-# keeps the 60 ps it had before.
+# repaired too. The margin is the one that the correlation of the closure route R3 asks at this
+# stage (99th percentile of the critical endpoints, Timing margins). R2's correlation asked 185 ps,
+# and a repair to that margin had not ended after 38 minutes on 1,511 endpoints (run C5).
+# Placement leaves the tree at +121 ps, so at 112 ps the repair finds nothing to do: the database
+# is bit for bit the one of the 60 ps margin kept before (run C9).
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 60
+repair_timing -setup -setup_margin 112
 unset_case_analysis [get_ports scan_en]
 # With a 20 ps margin the repair stalled on the 6,600 scan shift paths that lie within it and added
 # a buffer a second without moving the worst slack. 10 ps is kept here and at global routing.

@@ -222,3 +222,89 @@ the post-route repair was to fix. The main figures:
      - 46.8 ps, 25.1 ps
 
 DRC ran on 56 of the die's 280 windows, as sign-off draws them.
+
+Slew at global route against extraction
+---------------------------------------
+
+The post-route repair had to buffer R3's 27 slew misses because global
+routing did not see them. The same pins read on G5's global-route
+parasitics and on R3's extraction (``report_check_types -max_slew`` at SS,
+both with the func SDC)::
+
+  pin                                  G5 estimate  R3 extracted  ratio
+  _074479_/A (NOR2x1 net, 12 loads)       318.9         358.9      1.13
+  place9430/A                             312.2         339.0      1.09
+  _061293_/B                              284.8         337.7      1.19
+  _088217_/A2 (INVx1 net, 7 loads)        265.8         328.7      1.24
+  bank[3].u_bank.last_data[15]_reg/SI     242.8         329.8      1.36
+  place9494/A (BUFx5 net, 10 loads)       249.4         323.4      1.30
+
+The cause is wire capacitance that the global-route estimate misses on
+short multi-pin nets: 17.6 against 20.5 fF on the NOR2x1's net, 39.0
+against 46.8 fF on the BUFx5's, 17.6 against 24.0 fF on a scan hop from
+``u_pipe_port.offer_pc[4]_reg`` 61 um west to bank 3. Every pin over 320 ps
+after extraction read at least 240 ps at global route, and every pin over
+304 ps at least 229 ps. The global-route stage now runs ``repair_design
+-slew_margin 30`` (224 ps). On G5 as it stood, that margin found 66 more
+violations and added 92 buffers and 19 resizes (0.1% of area).
+
+The post-route repair now works to the limits themselves on the routed
+stage's extraction, which gave sign-off's own figures on R3 (358.9 ps on the
+worst pin, +26.1 ps of setup; hold +2.0 against sign-off's +3.0 ps): slew
+with a 5% margin for the nets that it buffers, setup and hold to zero
+slack. A 20 ps hold margin at global route instead was tried on G5 and
+found 6,705 endpoints under it, mostly scan hops, so hold stays as it was.
+The stage skips the detailed router when the repair changed nothing, and
+fails when violations remain. A dry run on R3 (router stubbed, one DRT-1231
+retry forced) went through every branch; on R3 itself it would have resized
+or buffered 12 cells on 22 nets.
+
+Run G7 is C7 globally routed with the new margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - G5
+     - G7
+   * - Slew repair at global route
+     - 101 nets, 168 buffers, 24 resized
+     - 53 nets, 105 buffers, 22 resized
+   * - Setup, SS, before and after repair (estimate)
+     - +5.8, +98.7 ps
+     - +5.8, +99.6 ps
+   * - Hold, FF (estimate)
+     - +6.8 ps
+     - +6.9 ps
+   * - Highest M6 load over a macro
+     - 91.5% (bank 5, first macro)
+     - 91.5% (bank 5, first macro)
+   * - Cell and macro area
+     - 13,468 um2
+     - 13,484 um2
+
+Layer values of R3 (runs C8 and G8)
+-----------------------------------
+
+R3's extraction asks for more capacitance on M4 (0.1777 fF/um), M5
+(0.1744) and M7 (0.2166) than the values fitted on R2. Runs C8 and G8 took
+them. Placement came out bit for bit as P11, since it times on the single
+placement values. The clock tree changed, because it estimates its wires on
+M5, but ended at the same setup (+120.9 against +121.1 ps). Global routing
+then read setup at -107.4 ps before repair, 113 ps below G7, and the repair
+with the 100 ps margin stopped at +30.9 ps; hold +9.6 ps, M6 load at most
+87.5%. The global-route margin of 100 ps was derived with the old values,
+so with the new ones it is no longer the margin that the correlation asks,
+and only a detailed route can tell what the new values give after
+extraction. The closure run kept the values fitted on R2; R3's values and
+G8 stand here for the next route to take up with a margin derived anew.
+
+Clock-tree margin from R3 (run C9)
+----------------------------------
+
+R3's stage-margin table asks 112 ps at the clock tree, where the flow kept
+60 ps after the 185 ps that R2 asked had not ended (C5). Run C9 is P11's
+clock tree with a 112 ps margin (4 threads): the repair reported no setup
+violation, since the tree stands at +121.1 ps before repair, and the
+database came out bit for bit as C7's (same MD5). The flow now carries
+112 ps, taken from the correlation instead of set by hand, at no cost.
