@@ -197,21 +197,55 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $dirty nets changed, $destroyed routed ones unrouted"
+
+# nets of the router's last violations
+# The routed stage can end with a few shorts where its last iterations stall (run R4, at the
+# write ports of bank 3's first macro). Their nets are unrouted as well and routed again below.
+set channel [open $reports/route_drc_count.rpt]
+set text [read $channel]
+close $channel
+if {![regexp {detailed route violations: (\d+)} $text match route_violations]} {
+  error "route_drc_count.rpt gives no violation count"
+}
+set marked {}
+if {$route_violations > 0} {
+  set channel [open $reports/route_drc.rpt]
+  set text [read $channel]
+  close $channel
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "route_drc.rpt names net $name, which the database does not hold"
+    }
+    if {[$net isSpecial] || [lsearch -exact $marked [$net getName]] >= 0} {
+      continue
+    }
+    lappend marked [$net getName]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  if {![llength $marked]} {
+    error "the route left $route_violations violations, but route_drc.rpt names no signal net"
+  }
+  incr dirty [llength $marked]
+}
+puts "eco: the route left $route_violations violations, [llength $marked] of their nets unrouted"
 global_route -end_incremental -congestion_report_file $reports/eco_groute_overflow.rpt
 
 # detailed routing
-# With no cell and no net changed, the routed wiring stands as it is and the router does not run.
+# With no cell or net changed and no violation left, the routed wiring stands as it is and the
+# router does not run.
 # Otherwise the router runs to the end of its own schedule: a repair that leaves violations fails
 # the stage. A pin that loses its access point stops the router with DRT-1231, also on nets that
 # the repair did not touch. The nets of such pins are unrouted as well and the route is run again.
 if {![llength $moved] && !$dirty} {
   puts "eco: the repair changed nothing, detailed routing skipped"
-  set channel [open $reports/route_drc_count.rpt]
-  set text [read $channel]
-  close $channel
-  if {![regexp {detailed route violations: (\d+)} $text match violations]} {
-    error "route_drc_count.rpt gives no violation count"
-  }
+  set violations $route_violations
 } else {
   set attempt 0
   while {[catch {tee -variable route_log "detailed_route -output_drc $reports/eco_route_drc.rpt \

@@ -332,18 +332,42 @@ timed on OpenRCX's extraction at each corner by the sign-off run.
      - 0
      - 13,344
      - closure_route.rst, power_grid.rst
+   * - G7
+     - 0c63dc8, flow 8fa314c, from C7
+     - global route, slew repaired 30% under the limit
+     - +99.6 (estimate), +5.8 before repair
+     - 0
+     - +6.9 (FF, estimate)
+     - 0
+     - not run
+     - 13,484
+     - closure_route.rst
+   * - C8, G8
+     - 0c63dc8, flow 8fa314c with R3's layer values, from P11
+     - clock tree and global route
+     - +120.9 (C8); +30.9 (G8, estimate), -107.4 before repair
+     - 0
+     - +9.6 (FF, estimate)
+     - 0
+     - not run
+     - 13,508
+     - closure_route.rst
+   * - C9
+     - 0c63dc8, flow 8fa314c with a 112 ps margin, from P11, 4 threads
+     - clock tree
+     - met (+121.1, no repair); database equal to C7's
+     - 0
+     - met (SS and FF)
+     - not run
+     - not run
+     - 13,432
+     - closure_route.rst
 
 Run R3 is the closure route of the frozen RTL. Its sign-off passes routing,
 DRC, LVS, IR drop, setup and hold, and leaves 27 slew misses at SS open,
 which the post-route repair was to fix (closure_route.rst). Run R2 was the
 first routed database; its sign-off failed on routing, DRC, LVS, setup, hold
 at FF, slew, port buffers and IR drop (signoff_summary.txt).
-
-Run G3's repair at global route was stopped unfinished after about 50
-minutes, so the flow has not yet reached a routed database, a GDS or a full
-sign-off run of this RTL. Its worst paths before repair are the scoreboard's
-park and wait flags behind the head look-up, with weak drivers on 13 to 21 fF
-of routed wire and 40 ps of adverse clock skew.
 
 Synthesis sizes are in synthesis_sizes.csv and sizing.rst. The files
 place_*.txt are excerpts of run P7, cts_*.txt
