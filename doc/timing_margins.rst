@@ -89,8 +89,8 @@ help from a later stage.
    * - Clock tree
      - placement estimate
      - propagated
-     - 60 ps
-     - 180.7 ps on R2, not applied (see below)
+     - 112 ps
+     - 112.3 ps on R3 (180.7 ps on R2, not applied, see below)
    * - Global route
      - global route estimate, layer values of R2
      - propagated
@@ -118,10 +118,12 @@ and ``make stage-margins`` gave:
    Global route, +0.2, 20.5, 100.9, 114.2, 125.4
 
 The clock tree does not take the margin that R2 asks of it. A repair to
-185 ps had not ended after 38 minutes on 1,511 endpoints (run C5), so the
-tree keeps the 60 ps of earlier runs. The placement margin already leaves
-the tree well above that (+121.1 ps before repair in run C7), and global
-routing then repairs to the margin that it needs against extraction.
+185 ps had not ended after 38 minutes on 1,511 endpoints (run C5). The
+closure route R3 asks 112.3 ps (140.1 ps at placement, 82.8 ps at global
+route), and the flow takes 112 ps. Placement leaves the tree at +121.1 ps
+before repair, so the repair finds nothing to do at that margin, and the
+database is the same as with the 60 ps of earlier runs (run C9). Placement
+and global routing keep the larger margins that R2 asked.
 
 Endpoint correlation after global routing
 -----------------------------------------

@@ -362,10 +362,22 @@ timed on OpenRCX's extraction at each corner by the sign-off run.
      - not run
      - 13,432
      - closure_route.rst
+   * - R4
+     - 0c63dc8, flow 8fa314c, one make signoff from an empty build (P11, C7, G7 bit for bit)
+     - detailed route, no cap
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 3 after iteration 59, still running at iteration 60
+     - 13,484
+     - closure_route.rst
 
 Run R3 is the closure route of the frozen RTL. Its sign-off passes routing,
 DRC, LVS, IR drop, setup and hold, and leaves 27 slew misses at SS open,
-which the post-route repair was to fix (closure_route.rst). Run R2 was the
+which the post-route repair was to fix (closure_route.rst). Run R4, the
+same flow with the slew margin at global route, stalled in detailed routing
+on three M6 shorts at the west edge of bank 2's second macro. Run R2 was the
 first routed database; its sign-off failed on routing, DRC, LVS, setup, hold
 at FF, slew, port buffers and IR drop (signoff_summary.txt).
 

@@ -308,3 +308,44 @@ clock tree with a 112 ps margin (4 threads): the repair reported no setup
 violation, since the tree stands at +121.1 ps before repair, and the
 database came out bit for bit as C7's (same MD5). The flow now carries
 112 ps, taken from the correlation instead of set by hand, at no cost.
+
+Closure run R4 (one make signoff from an empty build)
+-----------------------------------------------------
+
+``make signoff THREADS=8`` ran from a fresh clone at commit 8fa314c with
+``build/`` linked to an empty folder. Synthesis, floorplan, scan, grid,
+placement and clock tree took 25 minutes and came out bit for bit as P11
+and C7 (same MD5 on 1_synth.v, 5_place.odb and 6_cts.odb), and global
+routing bit for bit as G7. The detailed route then stalled::
+
+  iteration   0      1     2    3   4   5 ...  12  ...  16 ...  26   27 ...  50 ... 60
+  violations  19,933 3,038 2,406 104 58 54 ...  12  ...   5 ...   5   45 ...   3 ...  3
+
+R3 had reached zero at iteration 16 from a similar start (19,729 and 2,922).
+In the DRC reports of iterations 10 to 50, R4's violations were shorts on M6,
+with two on M4 against VSS and the macro up to iteration 40, all within
+3 um of the west edge of
+bank 2's second macro (x 55.4 to 58.0 um, y 107 to 111 um). That is the macro
+with the second-highest M6 load at global route (87.4% of its free tracks),
+just above its lower M6 strap pair, where the nets to bank 3's first macro's
+write ports (``write_addr[0]``, ``write_addr[1]``) and the placement buffers
+of the wide XOR and XNOR nets of the bank 0 to 3 comparators cross. At
+iteration 50 the three left were::
+
+  Short  _023907_ / net2016                                M6  (55.77, 107.20)
+  Short  _023857_ / net13549                               M6  (56.82, 108.35)
+  Short  _027182_ / bank[3].u_bank.u_macro_rs1.write_addr[1]  M6  (57.78, 108.74)
+
+Iteration 60, a "stubborn tiles" pass, had run for 25 minutes without
+ending when this record was written, so R4 has no routed database, GDS or
+sign-off run yet.
+
+The route stage itself does not fail on violations. As committed at
+8fa314c, the repair stage then fails, because it skips the router when its
+own repair changed nothing and finds violations left. The repair stage now
+(3f5f996) reads the route's DRC report, unrouts the nets of every violation
+left with those that it changes itself, and routes them again, and fails if
+any remain. That path has not yet run on a real route. A route that stalls
+on shorts beside a macro strap pair also asks for the M6 demand at the west
+edge of bank 2's second macro to come down before routing, which the
+per-macro load of the global-route report averages over the whole macro.

@@ -20,14 +20,22 @@ banks, and the grey shade is the cell density. The routed picture of run R3
 ## Targets and results
 
 Figures come from the frozen RTL (commit 0c63dc8) built by the stage
-scripts as they stand at commit 48941ee (finish as at a23e9e3): runs P11 (placement), C7 (clock tree), G5 (global route)
+scripts as they stood at commit 48941ee (finish as at a23e9e3): runs P11 (placement), C7 (clock tree), G5 (global route)
 and R3 (detailed route), described in runs/README.rst and
 runs/closure_route.rst. R3 was finished without the post-route repair,
-whose incremental route did not converge in this run. The sign-off figures
+whose incremental route did not converge then. The sign-off figures
 come from one `signoff run` on that finished layout (38 minutes at 4 jobs,
 configuration as signoff/gneiss_ctx.toml with the layout's path), and the
 own checks from the make targets named below on the same databases. These
 are the steps of `make signoff` run one at a time, not one `make signoff`.
+
+The flow has changed since R3 (slew repaired 30% under the limit at global
+route, a post-route repair to the limits on the extraction, a clock-tree
+margin taken from R3's correlation). One `make signoff` of that flow from an
+empty build (run R4, commit 8fa314c) reproduced placement and clock tree bit
+for bit, but its detailed route stalled on three M6 shorts at the west edge
+of bank 2's second macro and had not finished at commit time, so none of
+the figures below comes from it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -54,7 +62,7 @@ are the steps of `make signoff` run one at a time, not one `make signoff`.
 | Power | | 129.1 mW on the workload at the typical corner | sign-off, R3 |
 | RC correlation | within 5% per layer | resistance within 2.5%; capacitance within 5% on M2, M3, M6, off by 5.5% on M4, 8.4% on M5, 16% on M7 | `make rc-correlation`, R3 |
 | Endpoint slack after global routing | 95% within 25 ps | 69.1% (best attempt on R2: 92.0%) | `make endpoint-slack`, R3 |
-| Sign-off | SIGNOFF PASS | not signed off: slew at SS is open; the full run read SIGNOFF FAIL because the old pending list still held rows for checks that now pass | sign-off, R3 |
+| Sign-off | SIGNOFF PASS | not signed off: slew at SS is open on R3, and R4 has not reached sign-off | sign-off, R3 |
 
 ## Status
 
@@ -71,7 +79,9 @@ crossings, placement, macros, grid, routing, DRC, LVS, IR drop, power,
 setup and hold in both modes at every corner, corners, parasitics, clocks,
 SDC, constraints, exceptions and the goals (die area among them). The
 power grid over the register files was rebuilt for M6 room and IR drop
-(runs/power_grid.rst), every data port has a buffer at its pin, and the
+(runs/power_grid.rst), every data port has a buffer at its pin, each
+stage's setup margin comes from a measured correlation (placement and
+global route from R2, the clock tree from R3, Timing margins), and the
 hand-off views are built and checked by `make views check-views` (timing
 models within 10 ps of the block at every interface and corner). The
 project's own checks pass on the final layout: the layout check, the scan
@@ -79,21 +89,24 @@ shift through all nine chains, the four-state reset simulation and the SLVT
 share. Both surviving mutants are shown not to reach a port of the block
 (runs/mutant_survivors.rst).
 
-Open (each stands in signoff/pending with its figure):
+Open (slew, RC correlation and endpoint slack stand in signoff/pending with their figures):
 
-- Slew at SS, 27 pins over 320 ps (worst 359 ps). The post-route repair
-  stage (`make eco`) fixes them on the routed database, but its incremental
-  detailed route diverged after two iterations in this run and was stopped
-  (runs/closure_route.rst), so R3 was signed off without it. `make signoff`
-  runs that stage, so as committed it does not yet reach GDS.
-- RC correlation: capacitance on M4, M5 and M7 moved with the new grid. The
-  values that R3 gives are recorded for the next route to confirm.
+- Slew at SS, 27 pins over 320 ps on R3 (worst 359 ps). Every one of them
+  read 240 ps or more at global route, whose repair now works to 224 ps, and
+  the post-route repair stage (`make eco`) fixes what is left on the
+  extraction. This flow has not yet produced a signed-off layout.
+- Detailed routing of R4 stalled on three M6 shorts at the west edge of bank
+  2's second macro (87.4% M6 load at global route), where R3 had routed
+  clean. The repair stage now reroutes the nets of such leftovers, which has
+  not run on a real route yet. As committed, `make signoff` has not been
+  seen to reach GDS.
+- RC correlation: capacitance on M4, M5 and M7 moved with the new grid. R3's
+  values, tried in runs C8 and G8, read setup 113 ps lower at global route,
+  so they need a global-route margin derived anew and a route to confirm.
 - Endpoint slack after global routing, 69.1% within 25 ps against 95%.
   Three attempts on R2 reached at best 92.0%; the rest is pin, via and
   coupling capacitance that the global-route estimate cannot carry
   (runs/endpoint_slack.rst).
-- The clock tree keeps a 60 ps setup margin, not the 112 to 185 ps that the
-  correlation asks, because a repair to 185 ps did not end (Timing margins).
 - Detailed routing starts with M6 over one macro at 91.5% of its free
   tracks, above the 80% that the plan asked. Holding it at 80% cost 188 ps of
   setup at global route (run G6).
