@@ -237,20 +237,107 @@ if {$route_violations > 0} {
 puts "eco: the route left $route_violations violations, [llength $marked] of their nets unrouted"
 global_route -end_incremental -congestion_report_file $reports/eco_groute_overflow.rpt
 
+# held wiring
+# The detailed router reworks every net of a tile in its first passes, also nets that it was not
+# given: rerouting seven nets of route R5 with the rest of the wiring free left 241 violations
+# across the block after iteration 0. Every routed net that is not to be routed again is
+# therefore held while the router runs. Its wiring is copied into special wiring of the same
+# net, which global routing counts as blockage and the detailed router reads as fixed shapes,
+# and its own wire is detached from it, since the router's write-back removes the wires of
+# special nets. After the route the copies are removed, the wires attached again and their
+# shapes compared with those before.
+proc wire_shapes {wire} {
+  set shapes {}
+  $::wire_path_itr begin $wire
+  while {[$::wire_path_itr getNextPath $::wire_path]} {
+    while {[$::wire_path_itr getNextShape $::wire_path_shape]} {
+      set shape [$::wire_path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$::wire_path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list $via [$point getX] [$point getY]]
+      } else {
+        set box [$shape getBox]
+        lappend shapes [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+set wire_path [odb::dbWirePath]
+set wire_path_shape [odb::dbWirePathShape]
+set wire_path_itr [odb::dbWirePathItr]
+
+proc hold_net {net} {
+  set shapes [wire_shapes [$net getWire]]
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach shape $shapes {
+    if {[llength $shape] == 3} {
+      odb::dbSBox_create $swire {*}$shape STRIPE
+    } else {
+      # A special path takes its width from the even side of the box.
+      lassign $shape layer x0 y0 x1 y1
+      if {($x1 - $x0 >= $y1 - $y0 && ($y1 - $y0) % 2 == 0) || ($x1 - $x0) % 2 != 0} {
+        set direction $::odb::dbSBox_HORIZONTAL
+      } else {
+        set direction $::odb::dbSBox_VERTICAL
+      }
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE $direction
+    }
+  }
+  $net clearGuides
+  $net setSpecial
+  return $shapes
+}
+
+proc release_net {net wire} {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  if {$wire ne "NULL"} {
+    $wire attach $net
+  }
+}
+
 # detailed routing
 # With no cell or net changed and no violation left, the routed wiring stands as it is and the
 # router does not run.
-# Otherwise the router runs at most 20 iterations of its schedule (the passes in which run R4
-# went from 19,933 violations to 6), and a repair that leaves violations fails the stage. A pin
-# that loses its access point stops the router with DRT-1231, also on nets that the repair did
-# not touch. The nets of such pins are unrouted as well and the route is run again.
+# Otherwise the nets to be routed get new global routes around the held wiring, and the router
+# runs at most 20 iterations of its schedule; a repair that leaves violations fails the stage.
+# The router keeps the access points of the routed stage (-no_pin_access): with its pin access
+# run again on this database, it crashed in dbITerm::setAccessPoint while writing them back.
+# Cells that the repair added or moved get theirs from pin_access first. A pin that has no
+# access point stops the router with DRT-1231; its net is released and unrouted as well, and
+# the route is run again.
 if {![llength $moved] && !$dirty} {
   puts "eco: the repair changed nothing, detailed routing skipped"
   set violations $route_violations
 } else {
+  set held {}
+  set started [clock seconds]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set held [$net getName] [hold_net $net]
+    }
+  }
+  puts "eco: [dict size $held] routed nets held in [expr {[clock seconds] - $started}] s"
+  global_route -allow_congestion -congestion_report_file $reports/eco_groute_held.rpt
+  set detached {}
+  dict for {name shapes} $held {
+    set wire [[$block findNet $name] getWire]
+    $wire detach
+    dict set detached $name $wire
+  }
+  if {[llength $moved]} {
+    pin_access
+  }
   set attempt 0
-  while {[catch {tee -variable route_log "detailed_route -output_drc $reports/eco_route_drc.rpt \
-      -droute_end_iter 20 -verbose 1"} message]} {
+  while {[catch {tee -variable route_log "detailed_route -no_pin_access \
+      -output_drc $reports/eco_route_drc.rpt -droute_end_iter 20 -verbose 1"} message]} {
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
     if {![llength $pins] || [incr attempt] > 3} {
       error "detailed routing failed: $message"
@@ -260,14 +347,38 @@ if {![llength $moved] && !$dirty} {
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "DRT-1231 names $pin, which is no connected instance pin"
       }
-      set wire [[$iterm getNet] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+      set net [$iterm getNet]
+      set name [$net getName]
+      if {[dict exists $held $name]} {
+        release_net $net NULL
+        odb::dbWire_destroy [dict get $detached $name]
+        dict unset held $name
+        dict unset detached $name
+      } elseif {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
       }
-      puts "eco: $pin has no access point, net [[$iterm getNet] getName] unrouted, attempt $attempt"
+      puts "eco: $pin has no access point, net $name unrouted, attempt $attempt"
     }
+    global_route -allow_congestion -congestion_report_file $reports/eco_groute_held.rpt
   }
   set violations [detailed_route_num_drvs]
+
+  set changed {}
+  dict for {name shapes} $held {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      lappend changed $name
+      continue
+    }
+    release_net $net [dict get $detached $name]
+    if {[wire_shapes [$net getWire]] ne $shapes} {
+      lappend changed $name
+    }
+  }
+  if {[llength $changed]} {
+    error "[llength $changed] held nets changed their wiring, first [lindex $changed 0]"
+  }
+  puts "eco: [dict size $held] held nets released with their wiring unchanged"
 }
 set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
 set channel [open $reports/eco_drc_count.rpt w]

@@ -518,3 +518,54 @@ slack at the stage less the extracted slack)::
 The flow keeps 175, 112 and 100 ps, so every stage's margin covers R5's
 99th percentile except the clock tree's by 1.7 ps, which the 121 ps that the
 tree stands at before repair absorbs.
+
+Leftover reroute with the rest of the wiring held (runs H1 to H4, E6)
+----------------------------------------------------------------------
+
+The repair stage now holds every routed net that it does not route again.
+Each held net's wiring is copied, shape for shape, into special wiring of
+the same net; global routing counts that as blockage and the detailed
+router reads it as fixed shapes that it never rips up. The copies are
+removed after the route and the held shapes compared with those before.
+Scratch runs on R5's routed database, with the seven nets of its five
+markers unrouted (4 threads unless stated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Held wiring
+     - Router
+     - Violations by iteration
+     - Outcome
+   * - H1
+     - special copies, own wires left attached
+     - pin access run again
+     - 47, 0
+     - crashed after the route in ``dbITerm::setAccessPoint`` (writing the access points back)
+   * - H2
+     - the same, every instance's access index cleared first
+     - pin access run again
+     - 39, 11, 5, 1, 1, 0
+     - the same crash
+   * - H3
+     - the same as H1
+     - ``-no_pin_access``
+     - 47, 0
+     - routed, but every held net had lost its own wire: the router's write-back removes the wires of special nets
+   * - H4
+     - as H3, own wires detached after global routing and attached again after the route
+     - ``-no_pin_access``
+     - 47, 0
+     - routed; a shape-by-shape dump of every net against R5 differs only on the seven rerouted nets
+   * - E6
+     - the repair stage as committed (H4's steps), 8 threads
+     - ``-no_pin_access``
+     - 47, 0
+     - 0 violations, 0 antenna violations, 63,477 held nets unchanged
+
+A variant that detached the held wires before global routing as well gave
+global routes that converged more slowly (37, 19, 22, 19, 19, 9 ... 6 after
+11 iterations, stopped); the stage detaches them only for the detailed
+route. The branch for cells that the repair adds or moves (``pin_access``
+before the route) and the retry on DRT-1231 have not run on a real route.
