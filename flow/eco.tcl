@@ -178,6 +178,71 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
+# wire shapes
+# Shapes are read path by path, vias by their origin. The routed regions of the nets to be routed
+# again are kept, to tell their neighbours from the rest of the wiring further down.
+proc wire_shapes {wire} {
+  set shapes {}
+  $::wire_path_itr begin $wire
+  while {[$::wire_path_itr getNextPath $::wire_path]} {
+    while {[$::wire_path_itr getNextShape $::wire_path_shape]} {
+      set shape [$::wire_path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$::wire_path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list $via [$point getX] [$point getY]]
+      } else {
+        set box [$shape getBox]
+        lappend shapes [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+set wire_path [odb::dbWirePath]
+set wire_path_shape [odb::dbWirePathShape]
+set wire_path_itr [odb::dbWirePathItr]
+
+proc shapes_box {shapes} {
+  set xs {}
+  set ys {}
+  foreach shape $shapes {
+    if {[llength $shape] == 3} {
+      lappend xs [lindex $shape 1]
+      lappend ys [lindex $shape 2]
+    } else {
+      lappend xs [lindex $shape 1] [lindex $shape 3]
+      lappend ys [lindex $shape 2] [lindex $shape 4]
+    }
+  }
+  if {![llength $xs]} {
+    error "a wire without shapes"
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc unroute {net} {
+  set wire [$net getWire]
+  set boxes {}
+  if {$wire ne "NULL"} {
+    lappend boxes [shapes_box [wire_shapes $wire]]
+    odb::dbWire_destroy $wire
+  }
+  foreach iterm [$net getITerms] {
+    set pin [$iterm getBBox]
+    lappend boxes [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    set pin [$bterm getBBox]
+    lappend boxes [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+  }
+  dict set ::rerouted [$net getName] $boxes
+}
+set rerouted {}
+
 # wires of changed nets
 set dirty 0
 set destroyed 0
@@ -190,11 +255,10 @@ foreach net [$block getNets] {
     continue
   }
   incr dirty
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {[$net getWire] ne "NULL"} {
     incr destroyed
   }
+  unroute $net
 }
 puts "eco: $dirty nets changed, $destroyed routed ones unrouted"
 
@@ -224,10 +288,7 @@ if {$route_violations > 0} {
       continue
     }
     lappend marked [$net getName]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+    unroute $net
   }
   if {![llength $marked]} {
     error "the route left $route_violations violations, but route_drc.rpt names no signal net"
@@ -240,37 +301,16 @@ global_route -end_incremental -congestion_report_file $reports/eco_groute_overfl
 # held wiring
 # The detailed router reworks every net of a tile in its first passes, also nets that it was not
 # given: rerouting seven nets of route R5 with the rest of the wiring free left 241 violations
-# across the block after iteration 0. Every routed net that is not to be routed again is
-# therefore held while the router runs. Its wiring is copied into special wiring of the same
-# net, which global routing counts as blockage and the detailed router reads as fixed shapes,
-# and its own wire is detached from it, since the router's write-back removes the wires of
-# special nets. After the route the copies are removed, the wires attached again and their
+# across the block after iteration 0. The nets to be routed again therefore route among their
+# neighbours, the routed nets within 3 um of their old wiring and pins, and every other routed
+# net is held. A held net's wiring is copied into special wiring of the same net, which global
+# routing counts as blockage and the detailed router reads as fixed shapes, and its own wire is
+# detached, since the router's write-back removes the wires of special nets. The router does not
+# judge the line ends and corners of special wiring against new wiring (run E6), so neighbours
+# stay ordinary nets. One neighbour's wiring is marked FIXED, which turns the rip-up-all passes of
+# the router's schedule into incremental ones: the neighbours keep their wiring unless a
+# violation asks for a change. After the route the held wires are attached again and their
 # shapes compared with those before.
-proc wire_shapes {wire} {
-  set shapes {}
-  $::wire_path_itr begin $wire
-  while {[$::wire_path_itr getNextPath $::wire_path]} {
-    while {[$::wire_path_itr getNextShape $::wire_path_shape]} {
-      set shape [$::wire_path_shape cget -shape]
-      if {[$shape isVia]} {
-        set point [$::wire_path_shape cget -point]
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lappend shapes [list $via [$point getX] [$point getY]]
-      } else {
-        set box [$shape getBox]
-        lappend shapes [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return $shapes
-}
-set wire_path [odb::dbWirePath]
-set wire_path_shape [odb::dbWirePathShape]
-set wire_path_itr [odb::dbWirePathItr]
-
 proc hold_net {net} {
   set shapes [wire_shapes [$net getWire]]
   set swire [odb::dbSWire_create $net ROUTED]
@@ -303,41 +343,154 @@ proc release_net {net wire} {
   }
 }
 
+# The wire type is only read from a DEF, so the net goes out and back in through one of its own.
+proc set_wire_type {net type} {
+  global build_dir
+  write_def $build_dir/8_eco_wire_type.def
+  set in [open $build_dir/8_eco_wire_type.def]
+  set out [open $build_dir/8_eco_wire_type_net.def w]
+  set section head
+  set found 0
+  set keep 0
+  while {[gets $in line] >= 0} {
+    if {$section eq "head" && [regexp {^(DIEAREA|ROW|TRACKS|GCELLGRID|VIAS|COMPONENTS|PINS|SPECIALNETS|NONDEFAULTRULES|BLOCKAGES|PROPERTYDEFINITIONS|REGIONS|GROUPS)} $line]} {
+      set section skip
+    }
+    if {[regexp {^NETS } $line]} {
+      puts $out "NETS 1 ;"
+      set section nets
+      continue
+    }
+    if {[regexp {^END NETS} $line]} {
+      puts $out $line
+      set section skip
+      continue
+    }
+    if {$section eq "nets"} {
+      if {[regexp {^\s*- (\S+)} $line -> name]} {
+        set keep [expr {$name eq [$net getName]}]
+        incr found $keep
+      }
+      if {$keep} {
+        regsub {\+ (ROUTED|FIXED) } $line "+ $type " line
+        puts $out $line
+      }
+    } elseif {$section eq "head"} {
+      puts $out $line
+    }
+  }
+  puts $out "END DESIGN"
+  close $in
+  close $out
+  if {$found != 1} {
+    error "[$net getName] found $found times in the DEF"
+  }
+  odb::dbWire_destroy [$net getWire]
+  read_def -floorplan_initialize $build_dir/8_eco_wire_type_net.def
+}
+
+proc boxes_touch {box regions} {
+  lassign $box a b c d
+  foreach region $regions {
+    lassign $region x0 y0 x1 y1
+    if {$a <= $x1 && $c >= $x0 && $b <= $y1 && $d >= $y0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # detailed routing
 # With no cell or net changed and no violation left, the routed wiring stands as it is and the
 # router does not run.
-# Otherwise the nets to be routed get new global routes around the held wiring, and the router
-# runs at most 20 iterations of its schedule; a repair that leaves violations fails the stage.
-# The router keeps the access points of the routed stage (-no_pin_access): with its pin access
-# run again on this database, it crashed in dbITerm::setAccessPoint while writing them back.
-# Cells that the repair added or moved get theirs from pin_access first. A pin that has no
-# access point stops the router with DRT-1231; its net is released and unrouted as well, and
-# the route is run again.
+# Otherwise the nets to be routed and their neighbours get global routes around the held wiring
+# (the neighbours' are dropped again, since they keep their wiring), and the router runs at most
+# 20 iterations of its schedule; a repair that leaves violations fails the stage. The router
+# keeps the access points of the routed stage (-no_pin_access): with its pin access run again on
+# this database, it crashed in dbITerm::setAccessPoint while writing them back. Cells that the
+# repair added or moved get theirs from pin_access first. A pin that has no access point stops
+# the router with DRT-1231; its net is unrouted as well, and the route is run again.
 if {![llength $moved] && !$dirty} {
   puts "eco: the repair changed nothing, detailed routing skipped"
   set violations $route_violations
 } else {
-  set held {}
-  set started [clock seconds]
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      dict set held [$net getName] [hold_net $net]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {3 * $dbu}]
+  set regions {}
+  dict for {name boxes} $rerouted {
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      lappend regions [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
     }
   }
-  puts "eco: [dict size $held] routed nets held in [expr {[clock seconds] - $started}] s"
-  global_route -allow_congestion -congestion_report_file $reports/eco_groute_held.rpt
-  set detached {}
-  dict for {name shapes} $held {
-    set wire [[$block findNet $name] getWire]
-    $wire detach
-    dict set detached $name $wire
+  set near {}
+  set far {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set shapes [wire_shapes [$net getWire]]
+    if {[boxes_touch [shapes_box $shapes] $regions]} {
+      dict set near [$net getName] $shapes
+    } else {
+      dict set far [$net getName] $shapes
+    }
   }
+  puts "eco: [dict size $rerouted] nets to route, [dict size $near] neighbours, [dict size $far] held"
+
+  # the neighbour farthest from the nets to be routed carries the FIXED wiring
+  set trigger ""
+  if {[dict size $near]} {
+    set centre_x 0.0
+    set centre_y 0.0
+    foreach region $regions {
+      lassign $region x0 y0 x1 y1
+      set centre_x [expr {$centre_x + ($x0 + $x1) / 2.0 / [llength $regions]}]
+      set centre_y [expr {$centre_y + ($y0 + $y1) / 2.0 / [llength $regions]}]
+    }
+    set farthest -1
+    dict for {name shapes} $near {
+      lassign [shapes_box $shapes] x0 y0 x1 y1
+      set distance [expr {hypot(($x0 + $x1) / 2.0 - $centre_x, ($y0 + $y1) / 2.0 - $centre_y)}]
+      if {$distance > $farthest} {
+        set farthest $distance
+        set trigger $name
+      }
+    }
+    set_wire_type [$block findNet $trigger] FIXED
+    if {[wire_shapes [[$block findNet $trigger] getWire]] ne [dict get $near $trigger]} {
+      error "$trigger changed its wiring when marked FIXED"
+    }
+    puts "eco: wiring of $trigger marked FIXED, [format %.1f [expr {$farthest / $dbu}]] um away"
+  }
+
+  set started [clock seconds]
+  dict for {name shapes} $far {
+    hold_net [$block findNet $name]
+  }
+  puts "eco: [dict size $far] routed nets held in [expr {[clock seconds] - $started}] s"
+  set detached {}
   if {[llength $moved]} {
     pin_access
   }
   set attempt 0
-  while {[catch {tee -variable route_log "detailed_route -no_pin_access \
-      -output_drc $reports/eco_route_drc.rpt -droute_end_iter 20 -verbose 1"} message]} {
+  while 1 {
+    global_route -allow_congestion -congestion_report_file $reports/eco_groute_held.rpt
+    dict for {name shapes} $near {
+      [$block findNet $name] clearGuides
+    }
+    dict for {name shapes} $far {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        set wire [$net getWire]
+        $wire detach
+        dict set detached $name $wire
+      }
+    }
+    if {![catch {tee -variable route_log "detailed_route -no_pin_access \
+        -output_drc $reports/eco_route_drc.rpt -droute_end_iter 20 -verbose 1"} message]} {
+      break
+    }
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
     if {![llength $pins] || [incr attempt] > 3} {
       error "detailed routing failed: $message"
@@ -349,22 +502,23 @@ if {![llength $moved] && !$dirty} {
       }
       set net [$iterm getNet]
       set name [$net getName]
-      if {[dict exists $held $name]} {
-        release_net $net NULL
-        odb::dbWire_destroy [dict get $detached $name]
-        dict unset held $name
+      if {[dict exists $far $name]} {
+        release_net $net [dict get $detached $name]
+        dict unset far $name
         dict unset detached $name
-      } elseif {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
       }
+      dict unset near $name
+      if {$name eq $trigger} {
+        error "DRT-1231 names a pin of $trigger, whose wiring is FIXED"
+      }
+      unroute $net
       puts "eco: $pin has no access point, net $name unrouted, attempt $attempt"
     }
-    global_route -allow_congestion -congestion_report_file $reports/eco_groute_held.rpt
   }
   set violations [detailed_route_num_drvs]
 
   set changed {}
-  dict for {name shapes} $held {
+  dict for {name shapes} $far {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       lappend changed $name
@@ -378,7 +532,19 @@ if {![llength $moved] && !$dirty} {
   if {[llength $changed]} {
     error "[llength $changed] held nets changed their wiring, first [lindex $changed 0]"
   }
-  puts "eco: [dict size $held] held nets released with their wiring unchanged"
+  if {$trigger ne ""} {
+    set_wire_type [$block findNet $trigger] ROUTED
+  }
+  set moved_neighbours 0
+  dict for {name shapes} $near {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} {
+      error "neighbour $name lost its wiring"
+    }
+    incr moved_neighbours [expr {[wire_shapes [$net getWire]] ne $shapes}]
+  }
+  puts "eco: [dict size $far] held nets released with their wiring unchanged,\
+    $moved_neighbours of [dict size $near] neighbours rerouted"
 }
 set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
 set channel [open $reports/eco_drc_count.rpt w]

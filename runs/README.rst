@@ -402,6 +402,36 @@ timed on OpenRCX's extraction at each corner by the sign-off run.
      - 5 router markers (4 shorts)
      - 13,484
      - closure_route.rst
+   * - H1 to H5
+     - scratch scripts on R5's routed database, 4 threads
+     - repair-stage reroute of R5's seven leftover nets with the rest held
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 router markers (H3 to H5); H1 and H2 crashed after routing
+     - 13,484
+     - closure_route.rst
+   * - E6
+     - flow 16049a8 (held reroute) on R5's routed database, finished and signed off in a scratch clone
+     - repair stage, finish and sign-off
+     - +22.3 (repair stage)
+     - 0
+     - met
+     - not run
+     - 0 router markers; sign-off routing 6 violations on M4, LVS clean
+     - 13,484
+     - closure_route.rst
+   * - E7
+     - E6 with held line ends lengthened on M4 to M7 (not kept)
+     - repair stage, finish, sign-off routing and LVS
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 router markers; sign-off routing 8 violations on M4, LVS clean
+     - 13,484
+     - closure_route.rst
 
 Run R5 is the closure route of the current flow. Its sign-off passes
 everything but routing and LVS, which find four shorts at the west edge of

@@ -564,8 +564,65 @@ markers unrouted (4 threads unless stated):
      - 47, 0
      - 0 violations, 0 antenna violations, 63,477 held nets unchanged
 
+E6 was finished (fill, supplies, GDS) and signed off in full at 6 jobs in a
+scratch clone with the shorts' pending rows taken out. LVS passed (no
+short, no open), and so did DRC, IR drop, slack, electrical and every other
+check but routing, which found six violations on M4 between a rerouted and a
+held net::
+
+  FAIL  routing      5 of 9 items passed
+          fail rules/Corner_Spacing/M4: 1: net9881 and net9971 at 54.654 114.612 um
+          fail rules/Lef58EolKeepOut/M4: 3: _005199_ and net9880 at 64.868 110.256 um, ...
+          fail rules/Lef58SpacingEndOfLine/M4: 1: _005199_ and net9880 at 64.868 110.268 um
+          fail rules/Metal_Spacing/M4: 1: _005199_ and net9880 at 64.868 110.268 um
+
+The router judges new wiring against the special copies as fixed shapes and
+does not apply the end-of-line, end-of-line keep-out and corner rules of the
+copies' own line ends. Run H5 (H4 with the copies on M4 to M7 reaching
+24 nm beyond each end of the held wire, so that new wiring at the plain
+24 nm spacing would stay 48 nm from the real line end) routed in two
+iterations (48, 0), and so did E7, the repair stage with the same change at
+8 threads. Sign-off's routing check on E7, finished the same way, found the
+same four violations between ``_005199_`` and ``net9880`` at (64.868,
+110.268) um and three corner-spacing violations instead of one (``net2014``
+and ``net8925``, ``net7744`` and ``net9634``, ``net9881`` and ``net9971``).
+The violation between ``_005199_`` and ``net9880`` lies at the end of
+``_005199_``'s own M4 wire (its VIA34 at x = 64.845 um), next to
+``net9880``'s via stack at x = 64.953 um, which longer copies of held wire
+ends do not change. The change made matters worse and is not in the flow.
+
+A box check with the router's own checker (``drt::check_drc`` over the
+rerouted nets, on E6's routed and finished databases) reports the
+``_005199_`` to ``net9880`` violations but none of the corner-spacing ones,
+so it cannot drive a further round of rerouting by itself.
+
 A variant that detached the held wires before global routing as well gave
 global routes that converged more slowly (37, 19, 22, 19, 19, 9 ... 6 after
 11 iterations, stopped); the stage detaches them only for the detailed
-route. The branch for cells that the repair adds or moves (``pin_access``
-before the route) and the retry on DRT-1231 have not run on a real route.
+route. A dry run of the E6 version with the first route stopped by a forced
+DRT-1231 on a held monitor register's pin (2 threads) released and unrouted
+that net, routed again and ended with 7 violations, so the stage failed as
+it should. The branch for cells that the repair adds or moves
+(``pin_access`` before the route) has not run on a real route.
+
+Neighbours as ordinary nets (run H6, E8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The blind spot is on the held side only, so the nets near the rerouted ones
+must stay ordinary nets, which the router judges in full and may move. Run
+H6 held only the nets whose wiring's bounding box stays more than 3 um from
+the bounding box of each rerouted net's old wiring (58,666 nets). The 4,811
+within reach stayed ordinary, their global routes dropped after global
+routing so that they keep their own wiring. The wiring of one of them
+(``net9428``, 80.6 um from the rerouted nets) was marked FIXED through a
+DEF read back into the database, which makes the
+router's rip-up-all passes incremental, so the neighbours are only moved
+where a violation asks for it. The router went 97, 7, 0 in three
+iterations, moved 131 neighbours, and left every held net as it was.
+Finished as before, sign-off's routing and LVS checks passed on H6::
+
+  PASS  lvs          7 of 7 items passed
+  PASS  routing      6 of 6 items passed
+
+The repair stage now works this way (run E8, 8 threads, on R5's routed
+database).
