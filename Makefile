@@ -160,7 +160,7 @@ vt-share-place: $(BUILD_DIR)/5_place.odb
 signoff: $(BUILD_DIR)/final.odb views
 	status=0; \
 	signoff run signoff/gneiss_ctx.toml -j $(THREADS) --out build/signoff/gneiss_ctx || status=$$?; \
-	$(MAKE) checks rc-correlation endpoint-slack check-views check-views-bad DB=$(BUILD_DIR)/final.odb THREADS=$(THREADS) || status=1; \
+	$(MAKE) -k checks rc-correlation endpoint-slack check-views check-views-bad DB=$(BUILD_DIR)/final.odb THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 model:

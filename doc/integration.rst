@@ -8,17 +8,18 @@ and a square keep-out inside it is left open on M1 to M4 for the chip's
 process and thermal monitor. Each of the 468 signal ports other than the two
 clocks is buffered inside the block by a ``BUFx4_ASAP7_75t_L``.
 
-The figures come from the routed layout of run R5, the frozen RTL (commit
-0c63dc8) built by the flow at commit 68d9226. R5 is not signed off, and its
-verdict of record is SIGNOFF OPEN. Its sign-off passes every check but
-routing and LVS, which find four shorts within 3 um of the west edge of bank
-2's second macro (``bank[2].u_bank.u_macro_rs2.u_ram``). The detailed route
-stopped at iteration 30 with these shorts. The post-route repair found
-nothing to repair and could not reroute the shorts, so R5 was finished from
-its routed database as it stood, and the shorts are listed in
-signoff/pending. The views were built from that database by ``make views``
-and read by the scripts named below, and the sign-off figures come from the
-sign-off run of the same layout.
+The figures come from the routed layout of run R6, the frozen RTL (commit
+0c63dc8) built by ``make route`` at commit 0efe9c4 and ``make signoff`` at
+commit 11d87ff in one clone. Up to the detailed route R6
+repeats run R5 bit for bit, and the detailed route stopped at iteration 30
+with five violations. The post-route repair rerouted the seven nets of those
+violations, with every routed net further than 3 um from them held as fixed
+wiring, and left none. R6 is signed off with the verdict SIGNOFF PASS, and
+every check that applies passes, routing and LVS included. The lock, frozen,
+antenna, rebuilt, levels and faults checks do not apply to this block. The
+views were built from the final database by ``make views`` and read by the
+scripts named below, and the sign-off figures come from the sign-off run of
+the same layout.
 
 Views
 -----
@@ -80,11 +81,11 @@ outside delay, load, derate or exception. The tolerance is 10 ps, a third of
 the ``clk`` setup uncertainty. The check also verifies that every pin of the
 layout is in the abstract on its own layer and shapes, that VDD and VSS are on
 M9 only, and that the keep-out is open on M1 to M4 and the rest of the block
-obstructed. On R5 the check passed, and ``make check-views-bad`` saw it fail
+obstructed. On R6 the check passed, and ``make check-views-bad`` saw it fail
 on a model with a short setup arc, on an abstract that covers the keep-out
 and on a missing model.
 
-.. list-table:: Worst setup and clock-to-output of each interface, run R5, no outside load or derate
+.. list-table:: Worst setup and clock-to-output of each interface, run R6, no outside load or derate
    :header-rows: 1
 
    * - Ports
@@ -98,14 +99,14 @@ and on a missing model.
      - in
      - 147
      - setup
-     - 320.4
+     - 320.5
      - 222.4
-     - 169.9
+     - 170.0
    * - ``pipe_*``
      - out
      - 109
      - clock to output
-     - 671.0
+     - 671.2
      - 523.1
      - 463.6
    * - ``lret_*``
@@ -154,9 +155,9 @@ and on a missing model.
      - out
      - 9
      - clock to output
-     - 460.0
-     - 343.2
-     - 277.2
+     - 460.1
+     - 343.3
+     - 277.3
    * - ``rst_n``
      - in
      - 1
@@ -165,7 +166,7 @@ and on a missing model.
      - -128.9
      - -111.9
 
-On R5 the models and the block agree to 0.05 ps at every timed port of
+On R6 the models and the block agree to 0.05 ps at every timed port of
 every corner. ``scan_en`` and ``test_mode`` are held at 0 in the functional
 mode and have no arcs. ``ring_rst_n`` is counted with ``ring_*``.
 
@@ -530,13 +531,13 @@ the core domain and both clock pins of every macro. ``ring_clk`` enters on the
 west edge among the ring pins and drives the ring node and the synchronizers
 into the ring domain. The two clocks are asynchronous, and every crossing is
 synchronized inside the block. The insertion delay is the range of the rising
-clock tree paths in the timing models. The clock tree of R5 is that of run
-C7, bit for bit, as was R3's. At sign-off of R5 the block met setup by 22.3 ps
-at SS, 252.7 ps at TT and 329.5 ps at FF, and hold by 3.1 ps at FF, 13.9 ps at
-TT and 25.3 ps at SS. The clock skew was 48.3 ps, and the registers next to
-the ``clk`` ports lay within 26.1 ps of their mean latency at SS, 23.5 ps at
-TT and 22.0 ps at FF (means of 256, 190 and 154 ps). No pin exceeds the
-320 ps slew limit at any corner, and the worst is 276.9 ps at SS.
+clock tree paths in the timing models. The clock tree of R6 is that of run
+C7, bit for bit, as were those of R3 and R5. At sign-off of R6 the block met
+setup by 22.3 ps at SS, 252.7 ps at TT and 329.4 ps at FF, and hold by 3.0 ps
+at FF, 13.8 ps at TT and 25.3 ps at SS. The clock skew was 48.5 ps, and the
+registers next to the ``clk`` ports lay within 26.3 ps of their mean latency
+at SS, 23.6 ps at TT and 22.1 ps at FF (means of 256, 190 and 154 ps). No
+pin exceeds the 320 ps slew limit at any corner, and the worst is 276.9 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -552,9 +553,9 @@ TT and 22.0 ps at FF (means of 256, 190 and 154 ps). No pin exceeds the
      - North, M5, x = 99.420 um
      - 1111
      - 33
-     - 191.4 to 252.9
-     - 148.1 to 200.4
-     - 123.7 to 170.6
+     - 191.4 to 253.1
+     - 148.1 to 200.6
+     - 123.7 to 170.8
    * - ``ring_clk``
      - West, M6, y = 51.472 um
      - 10000
@@ -619,7 +620,7 @@ functional mode, timed as signed off with the SPEF of each corner, and the
 range of clock latency at the registers next to those ports. It is printed by
 ``scripts/check_views_ports.tcl`` with ``CORNER`` and ``SPEF`` set.
 
-.. list-table:: Worst port slack, functional mode, run R5
+.. list-table:: Worst port slack, functional mode, run R6
    :header-rows: 1
 
    * - Ports
@@ -639,7 +640,7 @@ range of clock latency at the registers next to those ports. It is printed by
      - 270.3
      - 31.8
      - 318.0
-     - 20.4
+     - 20.3
    * - ``lret_*``
      - out
      - 1
@@ -652,17 +653,17 @@ range of clock latency at the registers next to those ports. It is printed by
    * - ``pipe_*``
      - in
      - 147
-     - 91.5
+     - 91.4
      - 23.6
      - 239.9
-     - 33.1
+     - 33.0
      - 331.4
-     - 15.3
+     - 15.1
    * - ``pipe_*``
      - out
      - 109
-     - 206.2
-     - 105.2
+     - 206.0
+     - 105.1
      - 315.3
      - 58.2
      - 347.3
@@ -724,11 +725,11 @@ range of clock latency at the registers next to those ports. It is printed by
    * - ``scan_*[0:7]``
      - out
      - 8
-     - 617.8
+     - 617.7
      - 131.9
-     - 705.1
+     - 705.0
      - 78.4
-     - 743.8
+     - 743.7
      - 56.9
    * - ``scan_*[8]``
      - in
@@ -754,7 +755,7 @@ the driving cell of the clock port and the derates of the SDC, so it stands
 above the insertion delay of the models. The reset pins reach every register
 of their domain and are left out.
 
-.. list-table:: Clock latency at the registers next to the ports, run R5
+.. list-table:: Clock latency at the registers next to the ports, run R6
    :header-rows: 1
 
    * - Ports
@@ -764,9 +765,9 @@ of their domain and are left out.
      - FF (ps)
    * - ``lret_*``
      - in
-     - 247.9 to 281.9
-     - 183.3 to 213.8
-     - 147.6 to 176.1
+     - 247.9 to 282.1
+     - 183.3 to 213.9
+     - 147.6 to 176.2
    * - ``lret_*``
      - out
      - 257.7
@@ -774,9 +775,9 @@ of their domain and are left out.
      - 154.5
    * - ``pipe_*``
      - in
-     - 248.0 to 278.4
-     - 184.3 to 211.2
-     - 147.8 to 174.5
+     - 248.0 to 278.6
+     - 184.3 to 211.4
+     - 147.8 to 174.6
    * - ``pipe_*``
      - out
      - 248.0 to 262.1
@@ -804,9 +805,9 @@ of their domain and are left out.
      - 146.3 to 157.9
    * - ``scan_*[0:7]``
      - out
-     - 244.7 to 278.1
-     - 181.5 to 210.7
-     - 146.2 to 173.9
+     - 244.7 to 278.3
+     - 181.5 to 210.9
+     - 146.2 to 174.0
    * - ``scan_*[8]``
      - in
      - 94.9
@@ -877,7 +878,7 @@ the M9 straps, held at the ideal supply, to the cells. It uses the workload
 power of 129.1 mW with each register file at 1.5 mW. The Specification (section
 Power) allows 3% on each rail.
 
-.. list-table:: Static IR drop at sign-off, run R5
+.. list-table:: Static IR drop at sign-off, run R6
    :header-rows: 1
 
    * - Net
@@ -897,7 +898,7 @@ The drop of the chip grid up to the M9 straps adds to these figures. The chip
 must therefore hold the straps within its own share of the drop, which is what
 its limit leaves after the block's 2.40% on VDD and 2.69% on VSS. The reports
 ``final_ir_VDD.rpt`` and ``final_ir_VSS.rpt`` of ``make views`` assume 145 mW
-and read 1.82% and 2.79% on R5. They are a flow estimate, and the sign-off
+and read 1.82% and 2.79% on R6. They are a flow estimate, and the sign-off
 figures above apply.
 
 Keep-out
@@ -906,7 +907,7 @@ Keep-out
 The keep-out is the square from (66.528, 56.700) to (112.428, 102.600) um,
 45.900 um on a side, with its centre at 45.0% of the width and 60.1% of the
 height. The layout check (``scripts/check_layout.tcl`` at the final stage)
-finds no instance, row or signal wire of the R5 layout in it on M1 to M4, and
+finds no instance, row or signal wire of the R6 layout in it on M1 to M4, and
 the final database has no supply shape or via there below M5. In the
 abstract the implant layers and M1 to M4 are open over the keep-out, so the
 monitor can be placed there as a fixed instance. The outline of the block is
@@ -924,9 +925,10 @@ Scan
 There are nine chains of SDFH flops, which have only an inverted output, so a
 chain of odd length inverts. Chains 1 to 7 invert and chains 0 and 8 do not.
 Chains 0 to 7 shift on ``clk`` and chain 8 on ``ring_clk``, so no chain
-crosses between the clocks. The lengths are those that the scan shift check
-(``scripts/scan_shift.sh``) traced in the final layout of R5, where it also
-shifted a pattern through every chain and passed.
+crosses between the clocks. The lengths are those that the layout check
+traced in the final layout of R6. The scan shift check
+(``scripts/scan_shift.sh``) shifted a pattern through every chain of R6 and
+passed.
 
 .. list-table::
    :header-rows: 1
@@ -966,7 +968,8 @@ Known limits
   open on M1 to M4 only, and those layers are obstructed all around it, while
   M5 to M9 are obstructed over it. Connections to the monitor need tracks
   reserved across the block.
-- R5 is not signed off. Routing and LVS find four shorts (three on M6, one
-  M4 wire run into the macro) within 3 um of the west edge of
-  ``bank[2].u_bank.u_macro_rs2.u_ram``. The views will change once a run
-  routes clean. The README lists the open items.
+- Two of the project's own checks, the RC correlation and the endpoint
+  slack after global routing, fail on R6 (capacitance 7.1% light on M5 and
+  8.6% on M7; 68.4% of endpoints within 25 ps against 95%) and stand in
+  signoff/pending with their figures. They are not part of the sign-off
+  verdict.

@@ -184,7 +184,10 @@ covers.
    Global route, +99.6, 13.1, 76.2, 78.5, 100
    Detailed route, +22.3, 0.0, 0.0, 0.0, 0
 
-R5 has 397 critical endpoints of 11,469. The run record Closure route of the
+R5 has 397 critical endpoints of 11,469. The signed-off run R6 is R5 bit for
+bit up to the detailed route, and its repair stage rerouted 138 nets; its RC
+correlation and endpoint figures equal R5's, and its setup at SS is the same
++22.3 ps, so the table stands for R6. The run record Closure route of the
 frozen RTL (runs/closure_route.rst) gives the other figures of the closure
 runs.
 

@@ -432,11 +432,41 @@ timed on OpenRCX's extraction at each corner by the sign-off run.
      - 0 router markers; sign-off routing 8 violations on M4, LVS clean
      - 13,484
      - closure_route.rst
+   * - H6
+     - scratch script on R5's routed database, 4 threads
+     - repair-stage reroute with the neighbours left ordinary
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 router markers; sign-off routing and LVS pass
+     - 13,484
+     - closure_route.rst
+   * - E8
+     - flow 11d87ff on R5's routed database, 4 threads
+     - repair stage, finish, sign-off routing and LVS
+     - +22.3 (repair stage, before)
+     - 0
+     - met
+     - not run
+     - 0 router markers; sign-off routing and LVS pass
+     - 13,484
+     - closure_route.rst
+   * - R6
+     - 0c63dc8, make route at 0efe9c4 and make signoff at 11d87ff, one clone, empty build
+     - synthesis to sign-off
+     - +22.3
+     - 0
+     - met (+3.0 at FF)
+     - 0
+     - 5 router markers after the route, 0 after the repair stage; SIGNOFF PASS
+     - 13,484
+     - closure_route.rst
 
-Run R5 is the closure route of the current flow. Its sign-off passes
-everything but routing and LVS, which find four shorts at the west edge of
-bank 2's second macro; the slew misses of R3 are closed
-(closure_route.rst). Run R3, the earlier closure route, passed routing,
+Run R6 is the closure run of record: one make route and one make signoff
+from an empty build, signed off with SIGNOFF PASS (closure_route.rst). Run
+R5, the same route without a working repair stage, left four shorts at the
+west edge of bank 2's second macro; the slew misses of R3 are closed. Run R3, the earlier closure route, passed routing,
 DRC, LVS, IR drop, setup and hold and left 27 slew misses at SS. Run R4, the
 current flow without an iteration cap, stalled in detailed routing on the
 same macro. Run R2 was the first routed database; its sign-off failed on
@@ -446,8 +476,8 @@ routing, DRC, LVS, setup, hold at FF, slew, port buffers and IR drop
 Synthesis sizes are in synthesis_sizes.csv and sizing.rst. The files
 place_*.txt are excerpts of run P7, cts_*.txt
 are excerpts of run C3, and groute_congestion.txt of run G3. route.png is
-the layout of run R5 (halved by scripts/png_shrink.py), place.png that of
+the layout of run R6 (halved by scripts/png_shrink.py), place.png that of
 P11, signoff_r3_summary.txt the verdict lines of R3's sign-off runs and
-signoff_r5_summary.txt those of R5's.
+signoff_r5_summary.txt and signoff_r6_summary.txt those of R5's and R6's.
 signoff_summary.txt and route_worst_path.txt are excerpts of R2's sign-off
 run.

@@ -624,5 +624,49 @@ Finished as before, sign-off's routing and LVS checks passed on H6::
   PASS  lvs          7 of 7 items passed
   PASS  routing      6 of 6 items passed
 
-The repair stage now works this way (run E8, 8 threads, on R5's routed
-database).
+The repair stage now works this way. Its stage script on R5's routed
+database (run E8, 4 threads, since a run at 8 threads beside the closure
+route ran short of memory) found 4,825 neighbours (their pins count as
+well), routed in four iterations (87, 2, 1, 0), moved 131 neighbours, left
+the 58,652 held nets unchanged and put ``net9428`` back to ROUTED. Sign-off's
+routing and LVS checks passed on E8 as finished.
+
+Closure run R6 (make route and make signoff from an empty build)
+----------------------------------------------------------------
+
+R6 ran in a fresh clone with ``build/`` linked to an empty folder. ``make
+route THREADS=8`` at commit 0efe9c4 built synthesis to detailed route; its
+first attempt was killed by the kernel for memory in iteration 2, while a
+scratch router ran beside it, and the route stage was run again by make.
+Every stage came out bit for bit as before (same MD5 as P11's placement,
+C7's clock tree, G7's global route and R5's routed database), with R5's
+five router markers after 30 iterations. ``make signoff THREADS=8`` then ran
+in the same clone at commit 11d87ff, whose route stage and earlier inputs
+are the same. The repair stage found nothing to repair, rerouted the seven
+nets of the five markers among 4,825 neighbours with 58,652 nets held, and
+the router went 87, 2, 1, 0 in four iterations, moving 131 neighbours.
+Timing on the stage's own extraction was met in both modes at SS and FF.
+The flow then finished the layout, wrote the GDS and the hand-off views and
+ran sign-off (8 jobs, 22 minutes)::
+
+  PASS  lvs          7 of 7 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  ir           2 of 2 items passed
+  SIGNOFF PASS gneiss_ctx: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Setup is +22.3 ps at SS, hold +3.0 ps at FF, IR drop 2.40% on VDD and 2.69%
+on VSS, power 129.1 mW, clock skew 48.5 ps, port skew 26.3 ps, no slew or
+capacitance miss. The lock check is not applicable in a clone outside the
+project tree; CI runs it. The check lines are in signoff_r6_summary.txt.
+
+The project's own checks on R6: the reset simulation, the scan shift through
+the nine chains, the SLVT share (6.5%) and the layout check pass, and so do
+``check-views`` (every interface within 10 ps at SS, TT and FF) and
+``check-views-bad``. RC correlation fails on M5 (C ratio 0.929) and M7
+(0.914), and endpoint slack after global routing is 68.4% within 25 ps, as
+on R5. ``make signoff`` stopped its own checks at the failing RC
+correlation, so endpoint slack and the view checks were run by a second
+``make -k`` in the same clone; the Makefile now passes ``-k`` to that step.

@@ -14,51 +14,51 @@ The picture is the placed design of run P11 (supply nets hidden). The
 keep-out square for the chip's monitor sits left of centre, the bank pairs
 stand against the north edge on both sides of it with their channels
 between the macros, the park-store macro is the short one among the east
-banks, and the grey shade is the cell density. The routed picture of run R5
+banks, and the grey shade is the cell density. The routed picture of run R6
 (halved) is runs/route.png.
 
 ## Targets and results
 
-Figures come from run R5: the frozen RTL (commit 0c63dc8) built by the flow
-at commit 68d9226. Synthesis to global route are those of run R4, one
-`make signoff` from an empty build at 8fa314c, whose stages came out bit for
-bit as P11, C7 and G7; at 68d9226 the clock tree was built again by make
-and came out bit for bit as C7 (same MD5), so global route stood. The
-detailed route stopped at iteration 30 with five router markers (four shorts). The post-route
-repair found nothing to repair (no slew or capacitance violation, setup
-+22.3 ps, hold +3.1 ps on the route's extraction) and could not clear the
-shorts, so the layout was finished from the routed database as it stood
-(`FINISH_FROM`). The sign-off figures come from one full `signoff run` on
-that layout (25 minutes at 8 jobs), the own checks from the make targets
-named below on the same databases (runs/closure_route.rst). These are the
-steps of `make signoff` run one at a time, not one `make signoff`.
+Figures come from run R6: the frozen RTL (commit 0c63dc8) built from a
+fresh clone with `build/` linked to an empty folder. `make route` at commit
+0efe9c4 ran synthesis to detailed route, and every stage came out bit for
+bit as in runs P11, C7, G7 and R5 (same MD5 on the placed, clock-tree,
+global-route and routed databases). The detailed route stops at iteration
+30 with five router markers at bank 2's second macro, as on R5. `make
+signoff` at commit 11d87ff then ran in the same clone: the post-route repair
+stage rerouted the seven nets of those markers among their neighbours with
+the rest of the wiring held, in four iterations to 0 violations, and the
+flow went on to the finished layout, GDS, the hand-off views, one full
+`signoff run` and the project's own checks (runs/closure_route.rst). The
+route stage's inputs are the same at both commits. The own checks after the
+failing RC correlation were run by a second `make -k` in the same clone.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 900 MHz (1111 ps) at SS | setup WNS +22.3 ps at SS, +252.7 ps at TT, +329.5 ps at FF | sign-off, R5 |
-| Hold | met at every corner | +3.1 ps at FF, +13.9 ps at TT, +25.3 ps at SS | sign-off, R5 |
-| Select loop | one cycle | one-cycle design | sign-off, R5 |
+| Core clock | 900 MHz (1111 ps) at SS | setup WNS +22.3 ps at SS, +252.7 ps at TT, +329.4 ps at FF | sign-off, R6 |
+| Hold | met at every corner | +3.0 ps at FF, +13.8 ps at TT, +25.3 ps at SS | sign-off, R6 |
+| Select loop | one cycle | one-cycle design | sign-off, R6 |
 | Selections per 1000 cycles, sustained | at least 1000 | 1000 | bench run `test=workload` |
 | Load return to operands, uncontended | at most 6 cycles | 6 | bench run `test=latency` |
 | Coverage | 90% of lines and branches | 100% (370 lines, 187 branches) | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors proved unobservable at the ports | sign-off, `make mutant-proofs` |
-| Gate-level simulation | bench on both netlists | 24 of 24 runs pass | sign-off, R5 |
-| Equivalence | final netlist against synthesis and RTL | proved, scan held off | sign-off, R5 |
+| Gate-level simulation | bench on both netlists | 24 of 24 runs pass | sign-off, R6 |
+| Equivalence | final netlist against synthesis and RTL | proved, scan held off | sign-off, R6 |
 | Contexts | 64 planned, set nearest 50,000 cells | 64 (56,904 cells after synthesis, 62,952 placed) | sign-off |
 | Die | 3:2 at 53% starting utilization, at most 26,366 um2 | 198.9 x 132.6 um (26,366 um2), 52.9% at floorplan | floorplan, sign-off goal |
-| Keep-out | square of 8% of the die | 45.9 x 45.9 um, centred at 45.0% and 60.1% | layout check, R5 |
-| Clock tree | clk to every register, gate and macro pin | registers 275 to 300 ps, macros 285 to 297 ps (SS, late, C7); skew 48.3 ps and port skew 26.1 ps at SS | C7, sign-off R5 |
-| SLVT share | at most 35% of instances | 6.5% of the cells of the final layout | `make vt-share`, R5 |
-| Signal layers | M1 to M7 | held in every stage and on the final layout | layout check, R5 |
+| Keep-out | square of 8% of the die | 45.9 x 45.9 um, centred at 45.0% and 60.1% | layout check, R6 |
+| Clock tree | clk to every register, gate and macro pin | registers 275 to 300 ps, macros 285 to 297 ps (SS, late, C7); skew 48.5 ps and port skew 26.3 ps at SS | C7, sign-off R6 |
+| SLVT share | at most 35% of instances | 6.5% of the cells of the final layout (4,087 of 62,952) | `make vt-share`, R6 |
+| Signal layers | M1 to M7 | held in every stage and on the final layout | layout check, R6 |
 | Global-route overflow | none before detailed routing | 0 on every layer; M6 over the macros at most 91.5% of the free tracks | G7 |
-| Routing | no violation | 5 router markers after 30 iterations: 4 shorts at bank 2's second macro | sign-off, R5 |
-| DRC and LVS | clean | 0 deck markers (258 rules); LVS finds the same 4 shorts, no open | sign-off, R5 |
-| Static IR drop | at most 3% per rail | 2.40% on VDD, 2.69% on VSS | sign-off, R5 |
-| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer on every port | 0 pins over at every corner (worst 277 ps of 320 at SS); capacitance met; every port buffered | sign-off, R5 |
-| Power | | 129.1 mW on the workload at the typical corner | sign-off, R5 |
-| RC correlation | within 5% per layer | resistance within 1.5%; capacitance within 5% on M2, M3, M4, M6, off by 7.1% on M5 and 8.6% on M7 (26 nets) | `make rc-correlation`, R5 |
-| Endpoint slack after global routing | 95% within 25 ps | 68.4% (best attempt on R2: 92.0%) | `make endpoint-slack`, R5 |
-| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, the four shorts at bank 2's second macro and the two correlation targets stand in signoff/pending | sign-off, R5 |
+| Routing | no violation | 0 (5 router markers after the route's 30 iterations, cleared by the repair stage) | sign-off, R6 |
+| DRC and LVS | clean | 0 deck markers (258 rules, 56 of 280 windows); LVS clean (no short, no open) | sign-off, R6 |
+| Static IR drop | at most 3% per rail | 2.40% on VDD, 2.69% on VSS | sign-off, R6 |
+| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer on every port | 0 pins over at every corner (worst 277 ps of 320 at SS); capacitance met; every port buffered | sign-off, R6 |
+| Power | | 129.1 mW on the workload at the typical corner | sign-off, R6 |
+| RC correlation | within 5% per layer | resistance within 1.5%; capacitance within 5% on M2, M3, M4, M6, off by 7.1% on M5 and 8.6% on M7 (26 nets) | `make rc-correlation`, R6 |
+| Endpoint slack after global routing | 95% within 25 ps | 68.4% (best attempt on R2: 92.0%) | `make endpoint-slack`, R6 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks passed; lock not applicable in the clone, CI runs it) | sign-off, R6 |
 
 ## Status
 
@@ -69,50 +69,43 @@ Closed: the specification with its interface and ordering rules, two Murphi
 models of those rules, the full RTL at 64 contexts, a self-checking testbench
 with a reference model, constraints for the `func` and `shift` modes, the
 clock-domain crossings, and the flow from synthesis to GDS and the hand-off
-views. On the closure route R5, sign-off passes design, bench, coverage,
-mutants, gate-level simulation, equivalence, structure, crossings,
-placement, macros, grid, DRC, IR drop, power, slew, capacitance and port
-buffers, setup and hold in both modes at every corner, corners, parasitics,
-clocks, SDC, constraints, exceptions and the goals (die area among them).
-The slew misses of R3 are gone: global route now repairs slew 30% under the
-limit, and the post-route repair found nothing left on the extraction. The
-power grid over the register files was rebuilt for M6 room and IR drop
-(runs/power_grid.rst), every data port has a buffer at its pin, and each
-stage's setup margin comes from a measured correlation (placement and
-global route from R2, the clock tree from R3, Timing margins). The hand-off
-views of R5 are built and checked by `make views check-views` (timing
-models within 10 ps of the block at every interface and corner, and the
-check seen to fail on its three bad cases), and the integration notes
-describe R5. The project's own checks pass on R5's final layout: the layout
-check, the scan shift through all nine chains, the four-state reset
-simulation and the SLVT share. Both surviving mutants are shown not to reach a port of the block
-(runs/mutant_survivors.rst).
+views. Run R6, one `make route` and one `make signoff` from an empty build,
+is signed off: SIGNOFF PASS with every check passing (design, bench,
+coverage, mutants, gate-level simulation, equivalence, structure,
+crossings, placement, macros, grid, routing, LVS, DRC, IR drop, power,
+electrical, setup and hold in both modes at every corner, corners,
+parasitics, clocks, SDC, constraints, exceptions, goals and the record).
+The four shorts of R5 at bank 2's second macro are gone: the post-route
+repair stage reroutes the nets of the route's leftover violations among
+their ordinary neighbours, with every other routed net held as fixed
+wiring, and the router cleared them in four iterations
+(runs/closure_route.rst). The power grid over the register files was
+rebuilt for M6 room and IR drop (runs/power_grid.rst), every data port has
+a buffer at its pin, and each stage's setup margin comes from a measured
+correlation (Timing margins). The hand-off views of R6 are built and
+checked by `make views check-views`, and the integration notes describe
+R6. The project's own checks pass on R6's final layout: the layout check,
+the scan shift through all nine chains, the four-state reset simulation and
+the SLVT share. Both surviving mutants are shown not to reach a port of the
+block (runs/mutant_survivors.rst).
 
-Open (the shorts, RC correlation and endpoint slack stand in signoff/pending with their figures):
+Open (RC correlation and endpoint slack stand in signoff/pending with their figures):
 
-- Routing and LVS: four shorts (three on M6, one M4 wire run into the
-  macro) within 3 um of the west edge of bank 2's second macro. Bank 3's
-  logic is placed on both sides of that macro and its nets cross it on M6,
-  which global routing fills to 9 of 9 tracks per gcell there. The router
-  stalls at five violations from iteration 21 (R4, R5). Holding M6 back at
-  global route cost 439 ps of setup (G9), fencing each bank's logic to its
-  channel stopped in global placement on the keep-out (P12), and rerouting
-  the leftover nets in the post-route repair disturbed the whole block
-  (R5). R3, on the flow before the slew margin, routed clean. The next step
-  is placement that keeps each bank's logic at its own channel.
-- `make signoff` as one command has not been seen to reach GDS: the
-  post-route repair fails on the route's leftover shorts, as it must.
-- RC correlation on R5: capacitance on M5 7.1% and on M7 8.6% light (26
+- RC correlation on R6: capacitance on M5 7.1% and on M7 8.6% light (26
   nets); M2, M3, M4 and M6 within 5%. R3's values, tried in runs C8 and G8,
   read setup 113 ps lower at global route and need a global-route margin
   derived anew.
 - Endpoint slack after global routing, 68.4% within 25 ps against 95% on
-  R5. Three attempts on R2 reached at best 92.0%; the rest is pin, via and
-  coupling capacitance that the global-route estimate cannot carry
-  (runs/endpoint_slack.rst).
+  R6 (its global route is G7, as on R5). Three attempts on R2
+  reached at best 92.0%; the rest is pin, via and coupling capacitance that
+  the global-route estimate cannot carry (runs/endpoint_slack.rst).
+- Release 1.0 waits for `signoff run --release`: RELEASE
 - Detailed routing starts with M6 over one macro at 91.5% of its free
   tracks, above the 80% that the plan asked. Holding it at 80% cost 188 ps of
-  setup at global route (run G6).
+  setup at global route (run G6). The route stage itself still ends with
+  five violations after 30 iterations, which the repair stage clears.
+- The repair stage's branch for cells that its timing repair adds or moves
+  has not run on a real route (on R6 the repair changed no cell).
 - The configuration answer is proved correct only while `clk` makes at
   least four edges in every `ring_clk` period; below that the ring node can
   answer a PC read with a stale response (runs/mutant_survivors.rst).
