@@ -670,3 +670,8 @@ the nine chains, the SLVT share (6.5%) and the layout check pass, and so do
 on R5. ``make signoff`` stopped its own checks at the failing RC
 correlation, so endpoint slack and the view checks were run by a second
 ``make -k`` in the same clone; the Makefile now passes ``-k`` to that step.
+
+Two further sign-off runs on R6's build, in the same clone at 5 jobs each:
+``signoff run --record`` (SIGNOFF PASS, 27 passed, its figures written to
+runs/signoff.csv) and ``signoff run --release`` (SIGNOFF PASS, 28 passed,
+release bars met). ``signoff lock`` in the project tree passes.

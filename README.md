@@ -17,6 +17,19 @@ between the macros, the park-store macro is the short one among the east
 banks, and the grey shade is the cell density. The routed picture of run R6
 (halved) is runs/route.png.
 
+## Release 1.0
+
+Release 1.0 is run R6 (RTL 0c63dc8, flow at commit 11d87ff). Its build
+passed `signoff run signoff/gneiss_ctx.toml --release` with SIGNOFF PASS
+(28 checks passed, release bars met), and its figures are recorded in
+runs/signoff.csv by `signoff run --record`. Two of the project's own
+checks, RC correlation and endpoint slack after global routing, fail and
+stay open (Status); they are not part of the sign-off verdict. Both runs were made
+in the clone of R6, where the lock check has nothing to compare; `signoff
+lock` in the project tree passes, and CI runs it. The register-file figures
+(timing, power, IR drop) are estimates, because the macros have typical
+timing views only and no layout (Integration notes, Known limits).
+
 ## Targets and results
 
 Figures come from run R6: the frozen RTL (commit 0c63dc8) built from a
@@ -58,7 +71,7 @@ failing RC correlation were run by a second `make -k` in the same clone.
 | Power | | 129.1 mW on the workload at the typical corner | sign-off, R6 |
 | RC correlation | within 5% per layer | resistance within 1.5%; capacitance within 5% on M2, M3, M4, M6, off by 7.1% on M5 and 8.6% on M7 (26 nets) | `make rc-correlation`, R6 |
 | Endpoint slack after global routing | 95% within 25 ps | 68.4% (best attempt on R2: 92.0%) | `make endpoint-slack`, R6 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks passed; lock not applicable in the clone, CI runs it) | sign-off, R6 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` (28 checks passed; lock not applicable in the clone, passes in the project tree) | sign-off, R6 |
 
 ## Status
 
@@ -99,7 +112,6 @@ Open (RC correlation and endpoint slack stand in signoff/pending with their figu
   R6 (its global route is G7, as on R5). Three attempts on R2
   reached at best 92.0%; the rest is pin, via and coupling capacitance that
   the global-route estimate cannot carry (runs/endpoint_slack.rst).
-- Release 1.0 waits for `signoff run --release`: RELEASE
 - Detailed routing starts with M6 over one macro at 91.5% of its free
   tracks, above the 80% that the plan asked. Holding it at 80% cost 188 ps of
   setup at global route (run G6). The route stage itself still ends with
