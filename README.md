@@ -116,6 +116,9 @@ Open (RC correlation and endpoint slack stand in signoff/pending with their figu
   tracks, above the 80% that the plan asked. Holding it at 80% cost 188 ps of
   setup at global route (run G6). The route stage itself still ends with
   five violations after 30 iterations, which the repair stage clears.
+- `make signoff` has not run as one command from an empty build with the
+  current flow: R6 was `make route` at 0efe9c4 and then `make signoff` at
+  11d87ff in the same clone, with the route stage's inputs unchanged.
 - The repair stage's branch for cells that its timing repair adds or moves
   has not run on a real route (on R6 the repair changed no cell).
 - The configuration answer is proved correct only while `clk` makes at
