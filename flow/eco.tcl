@@ -408,7 +408,7 @@ proc boxes_touch {box regions} {
 # 20 iterations of its schedule; a repair that leaves violations fails the stage. The router
 # keeps the access points of the routed stage (-no_pin_access): with its pin access run again on
 # this database, it crashed in dbITerm::setAccessPoint while writing them back. Cells that the
-# repair added or moved get theirs from pin_access first. A pin that has no access point stops
+# repair added or moved get theirs from pin_access first (below). A pin that has no access point stops
 # the router with DRT-1231; its net is unrouted as well, and the route is run again.
 if {![llength $moved] && !$dirty} {
   puts "eco: the repair changed nothing, detailed routing skipped"
@@ -437,6 +437,55 @@ if {![llength $moved] && !$dirty} {
     }
   }
   puts "eco: [dict size $rerouted] nets to route, [dict size $near] neighbours, [dict size $far] held"
+
+  # access points of added and moved cells
+  # pin_access writes the whole block back and drops every signal wire on the way (run E12: no
+  # routed net left), and with held special wiring present it crashed in dbITerm::setAccessPoint
+  # (run E11). It therefore runs before any net is held, with every routed wire detached, and the
+  # wires are attached again and compared shape for shape.
+  if {[llength $moved]} {
+    set started [clock seconds]
+    set detached {}
+    set special_boxes {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} {
+        dict set special_boxes [$net getName] [llength [concat {*}[lmap swire [$net getSWires] {$swire getWires}]]]
+      }
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        set wire [$net getWire]
+        $wire detach
+        dict set detached [$net getName] $wire
+      }
+    }
+    pin_access
+    set changed {}
+    dict for {name wire} $detached {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        error "pin_access left a wire on $name, whose own wire was detached"
+      }
+      $wire attach $net
+      if {[dict exists $near $name]} {
+        set shapes [dict get $near $name]
+      } else {
+        set shapes [dict get $far $name]
+      }
+      if {[wire_shapes [$net getWire]] ne $shapes} {
+        lappend changed $name
+      }
+    }
+    dict for {name count} $special_boxes {
+      set net [$block findNet $name]
+      if {[llength [concat {*}[lmap swire [$net getSWires] {$swire getWires}]]] != $count} {
+        lappend changed $name
+      }
+    }
+    if {[llength $changed]} {
+      error "[llength $changed] wires changed across pin_access, first [lindex $changed 0]"
+    }
+    puts "eco: access points for [llength $moved] added or moved cells, [dict size $detached] wires detached\
+      and attached again unchanged in [expr {[clock seconds] - $started}] s"
+  }
 
   # the neighbour farthest from the nets to be routed carries the FIXED wiring
   set trigger ""
@@ -470,9 +519,6 @@ if {![llength $moved] && !$dirty} {
   }
   puts "eco: [dict size $far] routed nets held in [expr {[clock seconds] - $started}] s"
   set detached {}
-  if {[llength $moved]} {
-    pin_access
-  }
   set attempt 0
   while 1 {
     global_route -allow_congestion -congestion_report_file $reports/eco_groute_held.rpt
