@@ -14,7 +14,17 @@ foreach lib $lib_files_ss {
 foreach lib $lib_files_ff {
   read_liberty -corner ff $lib
 }
-read_db $build_dir/7_route.odb
+# The stage runs in one session unless the repair added or moved cells. Their access points are
+# then made by pin_access, and the detailed router of that session keeps the design that pin_access
+# read (it updates only the instances when run again), so the wiring changes after it are lost to
+# it (run E14). The repaired database and the stage's state are then written, and a second session
+# (ECO_PHASE route) routes them.
+set phase [expr {[info exists env(ECO_PHASE)] ? $env(ECO_PHASE) : "repair"}]
+if {$phase eq "route"} {
+  read_db $build_dir/8_eco_repaired.odb
+} else {
+  read_db $build_dir/7_route.odb
+}
 source flow/layer_rc.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$signal_max_layer
@@ -73,13 +83,15 @@ proc report_modes {stage} {
 # for the detailed router on run R2's copy. The routed stage's own SPEF, written after its
 # database, is read instead. The SDC is read after the parasitics, as sign-off does, because the
 # port budgets take their reference clock pin from the arrivals.
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/7_route.spef
-}
-report_modes eco_before
+if {$phase eq "repair"} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/7_route.spef
+  }
+  report_modes eco_before
 
-set drc_category [$block findMarkerCategory DRC]
-set violations_before [expr {$drc_category eq "NULL" ? "not stored" : [$drc_category getMarkerCount]}]
+  set drc_category [$block findMarkerCategory DRC]
+  set violations_before [expr {$drc_category eq "NULL" ? "not stored" : [$drc_category getMarkerCount]}]
+}
 
 # kept cells
 # The port nets are held since placement, which keeps the port buffers in place. Holding the
@@ -106,81 +118,83 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set nets_before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set nets_before [$net getName] [net_pins $net]
+if {$phase eq "repair"} {
+  set cells_before {}
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
-}
-
-# repair
-# On a routed block repair_timing times and buffers the nets it changes on their incremental
-# global routes. Those routes can miss pins, and repair_design stops on them with RSZ-0074, so it
-# is given the placement source and buffers on Steiner trees. The extraction stays on every
-# other net.
-global_route -start_incremental
-est::set_parasitics_src placement
-
-# The routed stage's extraction equals sign-off's (run R3: the same 358.9 ps on the worst pin), so
-# the 5% slew margin only covers the estimates of the nets that the repair itself buffers. The
-# global-route stage repairs slew with a 30% margin, which is meant to leave nothing here.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 5
-puts "eco: after repair_design, [sta::max_slew_violation_count] slew and\
-  [sta::max_capacitance_violation_count] capacitance violations"
-
-set_case_analysis 0 [get_ports scan_en]
-# Setup is repaired to zero slack on the same grounds: the routed stage's extraction gave sign-off's
-# own figure on R3 (+26.1 ps at SS).
-set changed [repair_timing -setup -setup_margin 0]
-puts "eco: setup repair in func changed the netlist: $changed, worst setup slack at ss\
-  [format %.1f [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]] ps"
-
-# Hold is repaired with scan_en free, which takes in the shift paths, and then against the shift
-# SDC itself. The routed stage's extraction is the sign-off's own and read hold at FF 1 ps under
-# sign-off's on R3 (+2.0 against +3.0 ps), so hold is repaired to zero slack on it. A margin
-# here would buffer the many short scan hops that end near it: a 20 ps margin at global route
-# found 6,705 endpoints under it on G5.
-set hold_margin 0
-unset_case_analysis [get_ports scan_en]
-set changed [repair_timing -hold -hold_margin $hold_margin]
-puts "eco: hold repair in func, scan_en free, changed the netlist: $changed"
-use_mode shift
-set changed [repair_timing -hold -hold_margin $hold_margin]
-puts "eco: hold repair in shift changed the netlist: $changed, worst hold slack at ff\
-  [format %.1f [expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}]] ps"
-use_mode func
-
-# legalise new and resized cells
-set moved {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] ||
-      [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    lappend moved $name
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  set nets_before {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set nets_before [$net getName] [net_pins $net]
+    }
   }
+
+  # repair
+  # On a routed block repair_timing times and buffers the nets it changes on their incremental
+  # global routes. Those routes can miss pins, and repair_design stops on them with RSZ-0074, so it
+  # is given the placement source and buffers on Steiner trees. The extraction stays on every
+  # other net.
+  global_route -start_incremental
+  est::set_parasitics_src placement
+
+  # The routed stage's extraction equals sign-off's (run R3: the same 358.9 ps on the worst pin), so
+  # the 5% slew margin only covers the estimates of the nets that the repair itself buffers. The
+  # global-route stage repairs slew with a 30% margin, which is meant to leave nothing here.
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 5
+  puts "eco: after repair_design, [sta::max_slew_violation_count] slew and\
+    [sta::max_capacitance_violation_count] capacitance violations"
+
+  set_case_analysis 0 [get_ports scan_en]
+  # Setup is repaired to zero slack on the same grounds: the routed stage's extraction gave sign-off's
+  # own figure on R3 (+26.1 ps at SS).
+  set changed [repair_timing -setup -setup_margin 0]
+  puts "eco: setup repair in func changed the netlist: $changed, worst setup slack at ss\
+    [format %.1f [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]] ps"
+
+  # Hold is repaired with scan_en free, which takes in the shift paths, and then against the shift
+  # SDC itself. The routed stage's extraction is the sign-off's own and read hold at FF 1 ps under
+  # sign-off's on R3 (+2.0 against +3.0 ps), so hold is repaired to zero slack on it. A margin
+  # here would buffer the many short scan hops that end near it: a 20 ps margin at global route
+  # found 6,705 endpoints under it on G5.
+  set hold_margin 0
+  unset_case_analysis [get_ports scan_en]
+  set changed [repair_timing -hold -hold_margin $hold_margin]
+  puts "eco: hold repair in func, scan_en free, changed the netlist: $changed"
+  use_mode shift
+  set changed [repair_timing -hold -hold_margin $hold_margin]
+  puts "eco: hold repair in shift changed the netlist: $changed, worst hold slack at ff\
+    [format %.1f [expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}]] ps"
+  use_mode func
+
+  # legalise new and resized cells
+  set moved {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] ||
+        [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      lappend moved $name
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "eco: [llength $moved] new or resized cells to legalise, [llength $locked] cells locked"
+  if {[llength $moved]} {
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
 }
-puts "eco: [llength $moved] new or resized cells to legalise, [llength $locked] cells locked"
-if {[llength $moved]} {
-  detailed_placement
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
 
 # wire shapes
-# Shapes are read path by path, vias by their origin. The routed regions of the nets to be routed
-# again are kept, to tell their neighbours from the rest of the wiring further down.
+# Shapes are read path by path, vias by their origin. The shapes of the nets to be routed again
+# are kept, to tell their neighbours from the rest of the wiring further down.
 proc wire_shapes {wire} {
   set shapes {}
   $::wire_path_itr begin $wire
@@ -228,7 +242,14 @@ proc unroute {net} {
   set wire [$net getWire]
   set boxes {}
   if {$wire ne "NULL"} {
-    lappend boxes [shapes_box [wire_shapes $wire]]
+    foreach shape [wire_shapes $wire] {
+      if {[llength $shape] == 3} {
+        lassign $shape via x y
+        lappend boxes [list $x $y $x $y]
+      } else {
+        lappend boxes [lrange $shape 1 4]
+      }
+    }
     odb::dbWire_destroy $wire
   }
   foreach iterm [$net getITerms] {
@@ -243,60 +264,129 @@ proc unroute {net} {
 }
 set rerouted {}
 
-# wires of changed nets
-set dirty 0
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} {
-    continue
-  }
-  incr dirty
-  if {[$net getWire] ne "NULL"} {
-    incr destroyed
-  }
-  unroute $net
-}
-puts "eco: $dirty nets changed, $destroyed routed ones unrouted"
-
-# nets of the router's last violations
-# The routed stage can end with a few shorts where its last iterations stall (run R4, at the
-# write ports of bank 3's first macro). Their nets are unrouted as well and routed again below.
-set channel [open $reports/route_drc_count.rpt]
-set text [read $channel]
-close $channel
-if {![regexp {detailed route violations: (\d+)} $text match route_violations]} {
-  error "route_drc_count.rpt gives no violation count"
-}
-set marked {}
-if {$route_violations > 0} {
-  set channel [open $reports/route_drc.rpt]
-  set text [read $channel]
-  close $channel
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "route_drc.rpt names net $name, which the database does not hold"
-    }
-    if {[$net isSpecial] || [lsearch -exact $marked [$net getName]] >= 0} {
+if {$phase eq "repair"} {
+  # wires of changed nets
+  set dirty 0
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
       continue
     }
-    lappend marked [$net getName]
+    set name [$net getName]
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} {
+      continue
+    }
+    incr dirty
+    if {[$net getWire] ne "NULL"} {
+      incr destroyed
+    }
     unroute $net
   }
-  if {![llength $marked]} {
-    error "the route left $route_violations violations, but route_drc.rpt names no signal net"
+  puts "eco: $dirty nets changed, $destroyed routed ones unrouted"
+
+  # nets of the router's last violations
+  # The routed stage can end with a few shorts where its last iterations stall (run R4, at the
+  # write ports of bank 3's first macro). Their nets are unrouted as well and routed again below.
+  set channel [open $reports/route_drc_count.rpt]
+  set text [read $channel]
+  close $channel
+  if {![regexp {detailed route violations: (\d+)} $text match route_violations]} {
+    error "route_drc_count.rpt gives no violation count"
   }
-  incr dirty [llength $marked]
+  set marked {}
+  if {$route_violations > 0} {
+    set channel [open $reports/route_drc.rpt]
+    set text [read $channel]
+    close $channel
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "route_drc.rpt names net $name, which the database does not hold"
+      }
+      if {[$net isSpecial] || [lsearch -exact $marked [$net getName]] >= 0} {
+        continue
+      }
+      lappend marked [$net getName]
+      unroute $net
+    }
+    if {![llength $marked]} {
+      error "the route left $route_violations violations, but route_drc.rpt names no signal net"
+    }
+    incr dirty [llength $marked]
+  }
+  puts "eco: the route left $route_violations violations, [llength $marked] of their nets unrouted"
+  global_route -end_incremental -congestion_report_file $reports/eco_groute_overflow.rpt
 }
-puts "eco: the route left $route_violations violations, [llength $marked] of their nets unrouted"
-global_route -end_incremental -congestion_report_file $reports/eco_groute_overflow.rpt
+
+# access points of added and moved cells, and the second session
+# pin_access writes the whole block back and drops every signal wire on the way (run E12: no
+# routed net left), and with held special wiring present it crashed in dbITerm::setAccessPoint
+# (run E11). It therefore runs before any net is held, with every routed wire detached, and the
+# wires are attached again and compared shape for shape, the supply wiring box for box.
+if {$phase eq "repair" && [llength $moved]} {
+  set started [clock seconds]
+  set detached {}
+  set wiring {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      dict set wiring [$net getName] [llength [concat {*}[lmap swire [$net getSWires] {$swire getWires}]]]
+    } elseif {[$net getWire] ne "NULL"} {
+      set wire [$net getWire]
+      dict set wiring [$net getName] [wire_shapes $wire]
+      $wire detach
+      dict set detached [$net getName] $wire
+    }
+  }
+  pin_access
+  dict for {name wire} $detached {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      error "pin_access left a wire on $name, whose own wire was detached"
+    }
+    $wire attach $net
+  }
+  set changed {}
+  dict for {name value} $wiring {
+    set net [$block findNet $name]
+    if {[$net isSpecial]} {
+      set now [llength [concat {*}[lmap swire [$net getSWires] {$swire getWires}]]]
+    } else {
+      set now [wire_shapes [$net getWire]]
+    }
+    if {$now ne $value} {
+      lappend changed $name
+    }
+  }
+  if {[llength $changed]} {
+    error "[llength $changed] nets changed their wiring across pin_access, first [lindex $changed 0]"
+  }
+  puts "eco: access points for [llength $moved] added or moved cells, [dict size $detached] wires detached\
+    and attached again unchanged in [expr {[clock seconds] - $started}] s"
+
+  write_db $build_dir/8_eco_repaired.odb
+  set channel [open $build_dir/8_eco_state.tcl w]
+  puts $channel "# state of the repair stage for its routing session, written by flow/eco.tcl"
+  foreach name {moved dirty rerouted route_violations violations_before} {
+    puts $channel [list set $name [set $name]]
+  }
+  close $channel
+  set script [info script]
+  if {$script eq "" || ![file readable $script]} {
+    error "the stage script cannot find itself for its routing session"
+  }
+  file mkdir $build_dir/logs
+  puts "eco: routing in a second session, log $build_dir/logs/8_eco_route.log"
+  exec -ignorestderr env ECO_PHASE=route openroad -exit -no_splash -threads [ord::thread_count] \
+    -log $build_dir/logs/8_eco_route.log $script >@ stdout 2>@ stderr
+  exit 0
+}
+if {$phase eq "route"} {
+  source $build_dir/8_eco_state.tcl
+  puts "eco: routing session, [llength $moved] added or moved cells, [dict size $rerouted] nets to route"
+}
 
 # held wiring
 # The detailed router reworks every net of a tile in its first passes, also nets that it was not
@@ -389,12 +479,42 @@ proc set_wire_type {net type} {
   read_def -floorplan_initialize $build_dir/8_eco_wire_type_net.def
 }
 
-proc boxes_touch {box regions} {
-  lassign $box a b c d
+# The regions are indexed on a grid of 10 um squares, and a net is a neighbour when one of its own
+# shapes touches a region.
+proc index_regions {regions} {
+  set ::region_cell [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set ::region_grid {}
   foreach region $regions {
     lassign $region x0 y0 x1 y1
-    if {$a <= $x1 && $c >= $x0 && $b <= $y1 && $d >= $y0} {
-      return 1
+    for {set i [expr {$x0 / $::region_cell}]} {$i <= $x1 / $::region_cell} {incr i} {
+      for {set j [expr {$y0 / $::region_cell}]} {$j <= $y1 / $::region_cell} {incr j} {
+        dict lappend ::region_grid "$i $j" $region
+      }
+    }
+  }
+}
+
+proc shapes_touch {shapes} {
+  foreach shape $shapes {
+    if {[llength $shape] == 3} {
+      lassign $shape via a b
+      set c $a
+      set d $b
+    } else {
+      lassign $shape layer a b c d
+    }
+    for {set i [expr {$a / $::region_cell}]} {$i <= $c / $::region_cell} {incr i} {
+      for {set j [expr {$b / $::region_cell}]} {$j <= $d / $::region_cell} {incr j} {
+        if {![dict exists $::region_grid "$i $j"]} {
+          continue
+        }
+        foreach region [dict get $::region_grid "$i $j"] {
+          lassign $region x0 y0 x1 y1
+          if {$a <= $x1 && $c >= $x0 && $b <= $y1 && $d >= $y0} {
+            return 1
+          }
+        }
+      }
     }
   }
   return 0
@@ -408,8 +528,9 @@ proc boxes_touch {box regions} {
 # 20 iterations of its schedule; a repair that leaves violations fails the stage. The router
 # keeps the access points of the routed stage (-no_pin_access): with its pin access run again on
 # this database, it crashed in dbITerm::setAccessPoint while writing them back. Cells that the
-# repair added or moved get theirs from pin_access first (below). A pin that has no access point stops
-# the router with DRT-1231; its net is unrouted as well, and the route is run again.
+# repair added or moved got theirs from pin_access in the first session (above). A pin that has no
+# access point stops the router with DRT-1231; its net is unrouted as well, and the route is run
+# again.
 if {![llength $moved] && !$dirty} {
   puts "eco: the repair changed nothing, detailed routing skipped"
   set violations $route_violations
@@ -423,6 +544,7 @@ if {![llength $moved] && !$dirty} {
       lappend regions [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
     }
   }
+  index_regions $regions
   set near {}
   set far {}
   foreach net [$block getNets] {
@@ -430,7 +552,7 @@ if {![llength $moved] && !$dirty} {
       continue
     }
     set shapes [wire_shapes [$net getWire]]
-    if {[boxes_touch [shapes_box $shapes] $regions]} {
+    if {[shapes_touch $shapes]} {
       dict set near [$net getName] $shapes
     } else {
       dict set far [$net getName] $shapes
@@ -438,54 +560,6 @@ if {![llength $moved] && !$dirty} {
   }
   puts "eco: [dict size $rerouted] nets to route, [dict size $near] neighbours, [dict size $far] held"
 
-  # access points of added and moved cells
-  # pin_access writes the whole block back and drops every signal wire on the way (run E12: no
-  # routed net left), and with held special wiring present it crashed in dbITerm::setAccessPoint
-  # (run E11). It therefore runs before any net is held, with every routed wire detached, and the
-  # wires are attached again and compared shape for shape.
-  if {[llength $moved]} {
-    set started [clock seconds]
-    set detached {}
-    set special_boxes {}
-    foreach net [$block getNets] {
-      if {[$net isSpecial]} {
-        dict set special_boxes [$net getName] [llength [concat {*}[lmap swire [$net getSWires] {$swire getWires}]]]
-      }
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        set wire [$net getWire]
-        $wire detach
-        dict set detached [$net getName] $wire
-      }
-    }
-    pin_access
-    set changed {}
-    dict for {name wire} $detached {
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        error "pin_access left a wire on $name, whose own wire was detached"
-      }
-      $wire attach $net
-      if {[dict exists $near $name]} {
-        set shapes [dict get $near $name]
-      } else {
-        set shapes [dict get $far $name]
-      }
-      if {[wire_shapes [$net getWire]] ne $shapes} {
-        lappend changed $name
-      }
-    }
-    dict for {name count} $special_boxes {
-      set net [$block findNet $name]
-      if {[llength [concat {*}[lmap swire [$net getSWires] {$swire getWires}]]] != $count} {
-        lappend changed $name
-      }
-    }
-    if {[llength $changed]} {
-      error "[llength $changed] wires changed across pin_access, first [lindex $changed 0]"
-    }
-    puts "eco: access points for [llength $moved] added or moved cells, [dict size $detached] wires detached\
-      and attached again unchanged in [expr {[clock seconds] - $started}] s"
-  }
 
   # the neighbour farthest from the nets to be routed carries the FIXED wiring
   set trigger ""
