@@ -19,12 +19,14 @@ Parasitic estimates
 The resistance and capacitance per um that global routing assumes for each
 routing layer must lie within 5% of what OpenRCX extracts on this block. The
 flow reads the platform's setRC.tcl and then replaces M2 to M7 with the
-values fitted on the detailed route of run R2 (flow/layer_rc.tcl). M1 and
-the vias keep the platform's values.
+values fitted on the detailed route of closure run R6 (flow/layer_rc.tcl);
+up to R6 it carried the values fitted on run R2. M1 and the vias keep the
+platform's values.
 
 The estimate column holds the values that were in the flow for R2, which
 were the east-side sample's fit for M2 to M6 and the platform's value for M7.
-The extracted column holds the values that the flow now uses.
+The extracted column holds the values fitted on R2, which the flow carried
+from R3 to R6.
 
 .. csv-table:: Signal layers on run R2, estimate against extraction
    :header: Layer, Nets fitted, R estimate (ohm/um), R extracted (ohm/um), R ratio, C estimate (fF/um), C extracted (fF/um), C ratio, Estimate within 5%
@@ -190,6 +192,41 @@ correlation and endpoint figures equal R5's, and its setup at SS is the same
 +22.3 ps, so the table stands for R6. The run record Closure route of the
 frozen RTL (runs/closure_route.rst) gives the other figures of the closure
 runs.
+
+Layer values fitted on R6 (run R7, not kept)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second attempt at the per-layer target put the values fitted on R6 into
+the flow and confirmed them on the next full route, R7. Timed again with
+them, R6's global route asked a margin of 68.5 ps at the 99th percentile of
+the critical endpoints (78.5 ps with R2's values), and 74.2% of its
+endpoints lay within 25 ps; the flow kept its 100 ps margin for R7. On R7
+resistance held within 0.1% and capacitance within 5% on M2, M3, M4 and
+M6, but M5 read 15.6% heavy and M7 6.9% light, and endpoint slack after
+global routing reached 76.5%.
+
+.. csv-table:: Capacitance fitted per layer on the full routes (fF/um)
+   :header: Layer, R2, R3, R6, R7
+
+   M2, 0.1313, 0.1266, 0.1300, 0.1242
+   M3, 0.1431, 0.1450, 0.1456, 0.1406
+   M4, 0.1679, 0.1777, 0.1728, 0.1704
+   M5, 0.1598, 0.1744, 0.1721, 0.1489
+   M6, 0.1946, 0.1992, 0.1964, 0.1985
+   M7, 0.1821, 0.2166, 0.1991, 0.2139
+
+The fit over the nets with 90% of their length on one layer moves by 17%
+on M5 and by 19% on M7 between routes, more than the target allows to any
+single value; the cross-check fit over every net gave M5 0.1689 and 0.1684
+and M7 0.1797 and 0.1869 on R6 and R7. R7's clock tree, which estimates
+its wires with the M5 value, also came out with a wider spread (34.0
+against 25.2 ps), its global route read 68.7 ps short before repair, and
+its routed stage had four hold misses at FF whose repair took the repair
+stage into its branch for added cells, which did not converge. The flow
+therefore carries the values fitted on R2 again, with which R6 was signed
+off, and the target stays open after two attempts (the values of R3, runs
+C8 and G8, and those of R6, run R7). The runs are in the run record Closure
+route of the frozen RTL.
 
 Checks
 ------

@@ -193,8 +193,8 @@ if {$phase eq "repair"} {
 }
 
 # wire shapes
-# Shapes are read path by path, vias by their origin. The shapes of the nets to be routed again
-# are kept, to tell their neighbours from the rest of the wiring further down.
+# Shapes are read path by path, vias by their origin. The routed regions of the nets to be routed
+# again are kept, to tell their neighbours from the rest of the wiring further down.
 proc wire_shapes {wire} {
   set shapes {}
   $::wire_path_itr begin $wire
@@ -242,14 +242,7 @@ proc unroute {net} {
   set wire [$net getWire]
   set boxes {}
   if {$wire ne "NULL"} {
-    foreach shape [wire_shapes $wire] {
-      if {[llength $shape] == 3} {
-        lassign $shape via x y
-        lappend boxes [list $x $y $x $y]
-      } else {
-        lappend boxes [lrange $shape 1 4]
-      }
-    }
+    lappend boxes [shapes_box [wire_shapes $wire]]
     odb::dbWire_destroy $wire
   }
   foreach iterm [$net getITerms] {
@@ -479,42 +472,12 @@ proc set_wire_type {net type} {
   read_def -floorplan_initialize $build_dir/8_eco_wire_type_net.def
 }
 
-# The regions are indexed on a grid of 10 um squares, and a net is a neighbour when one of its own
-# shapes touches a region.
-proc index_regions {regions} {
-  set ::region_cell [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set ::region_grid {}
+proc boxes_touch {box regions} {
+  lassign $box a b c d
   foreach region $regions {
     lassign $region x0 y0 x1 y1
-    for {set i [expr {$x0 / $::region_cell}]} {$i <= $x1 / $::region_cell} {incr i} {
-      for {set j [expr {$y0 / $::region_cell}]} {$j <= $y1 / $::region_cell} {incr j} {
-        dict lappend ::region_grid "$i $j" $region
-      }
-    }
-  }
-}
-
-proc shapes_touch {shapes} {
-  foreach shape $shapes {
-    if {[llength $shape] == 3} {
-      lassign $shape via a b
-      set c $a
-      set d $b
-    } else {
-      lassign $shape layer a b c d
-    }
-    for {set i [expr {$a / $::region_cell}]} {$i <= $c / $::region_cell} {incr i} {
-      for {set j [expr {$b / $::region_cell}]} {$j <= $d / $::region_cell} {incr j} {
-        if {![dict exists $::region_grid "$i $j"]} {
-          continue
-        }
-        foreach region [dict get $::region_grid "$i $j"] {
-          lassign $region x0 y0 x1 y1
-          if {$a <= $x1 && $c >= $x0 && $b <= $y1 && $d >= $y0} {
-            return 1
-          }
-        }
-      }
+    if {$a <= $x1 && $c >= $x0 && $b <= $y1 && $d >= $y0} {
+      return 1
     }
   }
   return 0
@@ -544,7 +507,6 @@ if {![llength $moved] && !$dirty} {
       lappend regions [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
     }
   }
-  index_regions $regions
   set near {}
   set far {}
   foreach net [$block getNets] {
@@ -552,7 +514,7 @@ if {![llength $moved] && !$dirty} {
       continue
     }
     set shapes [wire_shapes [$net getWire]]
-    if {[shapes_touch $shapes]} {
+    if {[boxes_touch [shapes_box $shapes] $regions]} {
       dict set near [$net getName] $shapes
     } else {
       dict set far [$net getName] $shapes

@@ -123,11 +123,9 @@ unset_case_analysis [get_ports scan_en]
 # to 30% under the limit (224 ps) is meant to leave the post-route repair nothing to buffer. On G5 this
 # margin added 92 buffers and resized 19 cells (0.1% of area).
 repair_design -slew_margin 30
-# Global routing times the critical endpoints fast against extraction, mostly by pin and via
-# capacitance that the estimate leaves out: by 100.3 ps at the 99th percentile on run R2 with R2's
-# layer values, and by 68.5 ps (70.6 ps at most) on run R6 timed again with the values of R6 that
-# the flow now carries. Setup is repaired with the larger margin until a route made with these
-# values gives its own figure (Timing margins).
+# Global routing times the critical endpoints up to 100 ps fast against extraction (99th
+# percentile on run R2 with the fitted layer values, mostly pin and via capacitance that the
+# estimate leaves out), so setup is repaired with that margin.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 100
 unset_case_analysis [get_ports scan_en]

@@ -462,9 +462,74 @@ timed on OpenRCX's extraction at each corner by the sign-off run.
      - 5 router markers after the route, 0 after the repair stage; SIGNOFF PASS
      - 13,484
      - closure_route.rst
+   * - E11
+     - flow 11d87ff on R6's routed database with a hold margin of 8 ps (scratch copy, 4 threads)
+     - repair stage with added cells
+     - +22.3 (repair stage, before)
+     - 0
+     - +8.1 at FF after 36 hold buffers
+     - not run
+     - stopped: crash in dbITerm::setAccessPoint inside pin_access, with held special wiring present
+     - 13,484
+     - closure_route.rst
+   * - E12
+     - E11 with pin_access moved ahead of the held wiring (scratch copy, 4 threads)
+     - repair stage with added cells
+     - +22.3 (repair stage, before)
+     - 0
+     - +8.1 at FF
+     - not run
+     - stopped: pin_access dropped every signal wire (0 neighbours, 0 held nets left)
+     - 13,484
+     - closure_route.rst
+   * - E13
+     - flow d628e81 (wires detached around pin_access) with the 8 ps hold margin, 4 threads
+     - repair stage with added cells
+     - +22.3 (repair stage, before)
+     - 0
+     - +8.1 at FF
+     - not run
+     - pin_access passed, 63,441 wires unchanged; killed by the kernel for memory beside R7's route
+     - 13,484
+     - closure_route.rst
+   * - E14
+     - flow d628e81 with neighbours by shape, on R7's routed database, 8 threads
+     - repair stage with added cells, one session
+     - +32.6 (repair stage, before)
+     - 0
+     - +1.6 at FF after 4 hold buffers
+     - not run
+     - 7,167 violations at 30% of iteration 0 (stopped); the router kept the design that pin_access had read
+     - 13,502
+     - closure_route.rst
+   * - E15
+     - the repair stage as committed with this record, on R6's routed database, 8 threads
+     - repair stage without added cells
+     - +22.3 (repair stage, before)
+     - 0
+     - met
+     - not run
+     - 0 router markers; 8_eco.odb bit for bit as R6's (MD5 0ec673ce)
+     - 13,484
+     - closure_route.rst
+   * - R7
+     - 239b992 (layer values fitted on R6), make signoff from an empty build; repair stage at 8a1bcdd
+     - synthesis to repair stage
+     - +32.6 (routed stage's extraction)
+     - 0
+     - -3.8 at FF before the repair stage, 4 hold buffers added
+     - 0
+     - 0 after the route's 8 iterations; repair stage stopped at 231 router markers (not converged)
+     - 13,502
+     - closure_route.rst
 
 Run R6 is the closure run of record: one make route and one make signoff
 from an empty build, signed off with SIGNOFF PASS (closure_route.rst). Run
+R7 took the layer values fitted on R6: its route converged to zero in eight
+iterations, but RC correlation still missed on M5 and M7 and its repair
+stage, which had to add four hold buffers, did not converge; the values were
+not kept. Runs E11 to E14 found why that branch of the repair stage had
+failed (closure_route.rst). Run
 R5, the same route without a working repair stage, left four shorts at the
 west edge of bank 2's second macro; the slew misses of R3 are closed. Run R3, the earlier closure route, passed routing,
 DRC, LVS, IR drop, setup and hold and left 27 slew misses at SS. Run R4, the

@@ -675,3 +675,119 @@ Two further sign-off runs on R6's build, in the same clone at 5 jobs each:
 ``signoff run --record`` (SIGNOFF PASS, 27 passed, its figures written to
 runs/signoff.csv) and ``signoff run --release`` (SIGNOFF PASS, 28 passed,
 release bars met). ``signoff lock`` in the project tree passes.
+
+Layer values of R6 and closure run R7 (not kept)
+------------------------------------------------
+
+R6 read M5 7.1% and M7 8.6% light in capacitance with the layer values
+fitted on R2. Commit 239b992 put the values fitted on R6 into the flow for
+M2 to M7 (capacitance up 2.9% on M4, 7.7% on M5 and 9.3% on M7). R6's own
+global route, timed again with them, read setup 12.6 ps lower (+87.0
+against +99.6 ps), endpoints within 25 ps of their extracted slack rose
+from 68.4% to 74.2%, and the 99th percentile of the critical endpoints
+asked a global-route margin of 68.5 ps (70.6 ps at most) against 78.5 ps.
+The flow kept its 100 ps margin for the confirming route.
+
+R7 is ``make signoff THREADS=8`` from an empty build in a fresh clone of
+239b992. Synthesis, floorplan, scan and grid came out bit for bit as R6's.
+Placement printed the same log line for line, but its database differs in
+MD5. The clock tree estimates its wires with the M5 value and came out
+different: the register clock arrivals at SS (late edge) spread over
+34.0 ps against 25.2 ps on R6. Global routing then read setup at -68.7 ps
+before repair (R6: no violation), and the repair took it to +100.4 ps with
+364 cells resized and 58 buffers (R6: 75 and 24) and added 355 hold
+buffers; cell and macro area 13,502 um2 (R6: 13,484), highest M6 load over
+a macro 85.4% (bank 2's second macro). The detailed route converged to zero
+violations in eight iterations and 56 minutes, where R4, R5 and R6 ended at
+three to five::
+
+  iteration   0      1     2     3   4   5   6  7
+  violations  20,118 3,196 2,505 55  16  16  5  0
+
+On R7's route, ``make rc-correlation endpoint-slack`` gave::
+
+  kind    layer  nets  est_ff_um  ext_ff_um  c_ratio  all_net  result
+  signal  M2      385     0.1300     0.1242    1.046   0.1038  within
+  signal  M3      995     0.1456     0.1406    1.036   0.1190  within
+  signal  M4      503     0.1728     0.1704    1.014   0.1762  within
+  signal  M5      238     0.1721     0.1489    1.156   0.1684  OFF
+  signal  M6      589     0.1964     0.1985    0.989   0.1996  within
+  signal  M7       27     0.1991     0.2139    0.931   0.1869  OFF
+  FAIL rc_correlation: M5, M7 off by more than 5%
+  FAIL endpoint_slack: 76.46% of 11469 endpoints within 25 ps of their extracted slack, 95% required
+
+Resistance held within 0.1% on every layer. Over whole nets of 10 um and
+more, the global-route estimate gave 0.944 of the extracted capacitance
+(R6: 0.918). M5 turned from 7.1% light to 15.6% heavy. The fitted
+capacitance per um of each layer on the four full routes:
+
+.. csv-table:: Capacitance fitted per layer (fF/um)
+   :header: Layer, R2, R3, R6, R7
+
+   M2, 0.1313, 0.1266, 0.1300, 0.1242
+   M3, 0.1431, 0.1450, 0.1456, 0.1406
+   M4, 0.1679, 0.1777, 0.1728, 0.1704
+   M5, 0.1598, 0.1744, 0.1721, 0.1489
+   M6, 0.1946, 0.1992, 0.1964, 0.1985
+   M7, 0.1821, 0.2166, 0.1991, 0.2139
+
+The judged fit, over the nets with 90% of their length on one layer,
+ranges over 17% on M5 (0.1489 to 0.1744) and 19% on M7 (0.1821 to 0.2166)
+from route to route. The check's cross-check fit over every net, all
+layers at once, gave M5 0.1689 and 0.1684 and M7 0.1797 and 0.1869 on R6
+and R7. On M5 the judged fit's constant term took 5.3% of the capacitance
+on R6 and 17.4% on R7, and M7 has 26 and 27 judged nets. No single value
+meets 5% on M5 on both R6 and R7 (0.1721 and 0.1489 lie 15.6% apart), so
+this second attempt leaves the target open; its cause is the spread of the
+dominant-layer fit between routes, not the value in the flow.
+
+On the routed stage's extraction, R7 had setup +32.6 ps at SS and four
+snoop registers of the monitor missed hold at FF by up to 3.8 ps. The
+repair stage added four hold buffers and resized five cells for four slew
+misses, which took it into its branch for added cells, which had not run
+on a route before (next section). That branch did not converge, and R7
+stopped there. The flow went back to the values fitted on R2, with which
+R6 was signed off.
+
+Repair stage with added cells (runs E11 to E14, R7)
+---------------------------------------------------
+
+E11 forced the branch on R6's routed database with a scratch copy of the
+stage whose hold margin was 8 ps instead of 0: the hold repair added 36
+buffers, and pin_access, called once the far nets were held as special
+wiring, crashed in dbITerm::setAccessPoint, the crash of H1 and H2. E12
+called pin_access right after legalisation instead: it passed, but the
+stage then found no routed net (0 neighbours, 0 held), since pin_access
+writes the whole block back and drops every signal wire. The stage then
+detached every routed wire around pin_access and attached it again,
+comparing each net shape for shape (commit d628e81). On E13 that passed in
+264 s with 63,441 wires unchanged; E13 ran at the lowest priority for the
+kernel's memory killer and was killed beside R7's route before its router
+finished.
+
+R7's repair stage took the branch at d628e81: pin access passed with 63,542
+wires unchanged, but the router's iteration 0 rose from 0 to 5,107
+violations at 30% of the block and ended in DRT-0206 (connectivity) on
+three macro-output nets, each cut off at its macro pin. Those were
+neighbours: a rerouted net's region was its old wire's bounding box, which
+for a long input net covers much of the block (30,189 neighbours). E14, the
+same with neighbours taken by shape (14,910), rose to 7,167 violations at
+30% in the same way, so the count was not the cause. The public source of
+the detailed router reads the database on its first call in a session and
+only updates the existing design on later calls, so the route worked on the
+design as pin_access had read it, with every wire detached and no held
+wiring. From commit 8a1bcdd the stage writes the repaired database and its
+state once pin_access has run, and routes them in a second OpenROAD session.
+
+On R7 (at 8a1bcdd, continuing R7's ``make signoff``) the second session
+went 337, 118 in its first two iterations, then stopped on DRT-1231 (no
+access point on the scan input of ``u_monitor.state[8].address[10]_reg``,
+a neighbour's pin); the retry unrouted that net and went 435, 235, 232 and
+then stayed at 231 (M2 spacing 114, end-of-line keep-out 78 on M2 to M4,
+end-of-line 24, shorts 4) through its iterations, and the stage failed.
+The branch for added cells is therefore still open. The neighbours by shape
+were taken out again, so that the stage's path without added cells is the
+one that signed off R6. Run E15, the stage as it now stands on R6's routed
+database at 8 threads, rerouted the same seven nets among the same 4,825
+neighbours, moved the same 131, and wrote a repaired database bit for bit
+as R6's (MD5 0ec673ce on both).

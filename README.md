@@ -45,6 +45,9 @@ flow went on to the finished layout, GDS, the hand-off views, one full
 `signoff run` and the project's own checks (runs/closure_route.rst). The
 route stage's inputs are the same at both commits. The own checks after the
 failing RC correlation were run by a second `make -k` in the same clone.
+Since 11d87ff the flow has changed only in the repair stage's branch for
+added or moved cells, which R6 did not take, and in running the own checks
+with `make -k`; the layer values tried on run R7 were taken out again.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -105,11 +108,13 @@ block (runs/mutant_survivors.rst).
 Open (RC correlation and endpoint slack stand in signoff/pending with their figures):
 
 - RC correlation on R6: capacitance on M5 7.1% and on M7 8.6% light (26
-  nets); M2, M3, M4 and M6 within 5%. R3's values, tried in runs C8 and G8,
-  read setup 113 ps lower at global route and need a global-route margin
-  derived anew.
+  nets); M2, M3, M4 and M6 within 5%. Two attempts missed: R3's values
+  (runs C8 and G8, not routed) and R6's values, confirmed on route R7,
+  where M5 read 15.6% heavy and M7 6.9% light. The per-layer fit moves by
+  17% on M5 and 19% on M7 from route to route; R6's values were not kept
+  (Timing margins, runs/closure_route.rst).
 - Endpoint slack after global routing, 68.4% within 25 ps against 95% on
-  R6 (its global route is G7, as on R5). Three attempts on R2
+  R6 (its global route is G7, as on R5; 76.5% on R7). Three attempts on R2
   reached at best 92.0%; the rest is pin, via and coupling capacitance that
   the global-route estimate cannot carry (runs/endpoint_slack.rst).
 - Detailed routing starts with M6 over one macro at 91.5% of its free
@@ -118,9 +123,16 @@ Open (RC correlation and endpoint slack stand in signoff/pending with their figu
   five violations after 30 iterations, which the repair stage clears.
 - `make signoff` has not run as one command from an empty build with the
   current flow: R6 was `make route` at 0efe9c4 and then `make signoff` at
-  11d87ff in the same clone, with the route stage's inputs unchanged.
+  11d87ff in the same clone, with the route stage's inputs unchanged. Run
+  R7, one `make signoff` from an empty build with R6's layer values,
+  routed clean in eight iterations but stopped in the repair stage.
 - The repair stage's branch for cells that its timing repair adds or moves
-  has not run on a real route (on R6 the repair changed no cell).
+  does not converge yet. Its access points are now made with every wire
+  detached, and it routes in a second OpenROAD session, since the router
+  keeps the design that pin_access read. On R7 (four hold buffers added)
+  that second session stayed at 231 router markers, mostly M2 spacing and
+  end-of-line keep-out (runs/closure_route.rst). Without added cells, as
+  on R6, the stage is the one that signed off.
 - The configuration answer is proved correct only while `clk` makes at
   least four edges in every `ring_clk` period; below that the ring node can
   answer a PC read with a stale response (runs/mutant_survivors.rst).
