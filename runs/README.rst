@@ -512,6 +512,16 @@ timed on OpenRCX's extraction at each corner by the sign-off run.
      - 0 router markers; 8_eco.odb bit for bit as R6's (MD5 0ec673ce)
      - 13,484
      - closure_route.rst
+   * - E16
+     - scratch copy of the repair stage's second session on R7's repaired database, clock and non-default-rule nets held, 8 threads
+     - repair stage with added cells, routing session
+     - +32.6 (repair stage, before)
+     - 0
+     - +1.6 at FF after 4 hold buffers
+     - not run
+     - 225, 46, then 44 router markers (end-of-line at held wiring); stopped in iteration 6
+     - 13,502
+     - closure_route.rst
    * - R7
      - 239b992 (layer values fitted on R6), make signoff from an empty build; repair stage at 8a1bcdd
      - synthesis to repair stage

@@ -784,8 +784,23 @@ went 337, 118 in its first two iterations, then stopped on DRT-1231 (no
 access point on the scan input of ``u_monitor.state[8].address[10]_reg``,
 a neighbour's pin); the retry unrouted that net and went 435, 235, 232 and
 then stayed at 231 (M2 spacing 114, end-of-line keep-out 78 on M2 to M4,
-end-of-line 24, shorts 4) through its iterations, and the stage failed.
-The branch for added cells is therefore still open. The neighbours by shape
+end-of-line 24, shorts 4) through its iterations, and the stage failed
+after its 20 iterations with 231 markers (the failure of the second
+session stopped the first and make). In its report, 115 of the 231 markers
+lie between clock-tree nets (the root nets of the register and monitor
+clock gates, which carry the tree's non-default rule) and the supply rails
+on M2; the other 116 are end-of-line and spacing markers of signal nets in
+six 10 um squares. Run E16 routed R7's repaired database again in the
+second session only, with a scratch copy of the stage that held every clock
+net and every net with a non-default rule (1,344 nets) instead of letting
+them be neighbours: the clock markers were gone (M2 spacing 5 against 59 in
+iteration 0), and the router went 225, 46 and then stayed at 44, all
+end-of-line, end-of-line keep-out and spacing markers on M2 to M4 (27 on
+M4). It was stopped in iteration 6. Those are the markers of run E6, at the
+line ends of held wiring, which the router reports but cannot move. The
+branch for added cells is therefore still open; holding the clock nets is
+one part of its repair, the line ends of held wiring next to new wiring the
+other. The neighbours by shape
 were taken out again, so that the stage's path without added cells is the
 one that signed off R6. Run E15, the stage as it now stands on R6's routed
 database at 8 threads, rerouted the same seven nets among the same 4,825

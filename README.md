@@ -130,9 +130,11 @@ Open (RC correlation and endpoint slack stand in signoff/pending with their figu
   does not converge yet. Its access points are now made with every wire
   detached, and it routes in a second OpenROAD session, since the router
   keeps the design that pin_access read. On R7 (four hold buffers added)
-  that second session stayed at 231 router markers, mostly M2 spacing and
-  end-of-line keep-out (runs/closure_route.rst). Without added cells, as
-  on R6, the stage is the one that signed off.
+  that second session stayed at 231 router markers, 115 of them clock-tree
+  nets against the supply rails on M2; with the clock nets held (run E16)
+  44 end-of-line markers at the line ends of held wiring remained
+  (runs/closure_route.rst). Without added cells, as on R6, the stage is
+  the one that signed off (run E15: R6's repaired database bit for bit).
 - The configuration answer is proved correct only while `clk` makes at
   least four edges in every `ring_clk` period; below that the ring node can
   answer a PC read with a stale response (runs/mutant_survivors.rst).
