@@ -522,6 +522,16 @@ timed on OpenRCX's extraction at each corner by the sign-off run.
      - 225, 46, then 44 router markers (end-of-line at held wiring); stopped in iteration 6
      - 13,502
      - closure_route.rst
+   * - E17
+     - E16 with neighbours within 6 um instead of 3, 8 threads
+     - repair stage with added cells, routing session
+     - +32.6 (repair stage, before)
+     - 0
+     - +1.6 at FF after 4 hold buffers
+     - not run
+     - 185, 24, then 22 router markers (end-of-line at held wiring); stopped in iteration 6
+     - 13,502
+     - closure_route.rst
    * - R7
      - 239b992 (layer values fitted on R6), make signoff from an empty build; repair stage at 8a1bcdd
      - synthesis to repair stage

@@ -800,7 +800,13 @@ M4). It was stopped in iteration 6. Those are the markers of run E6, at the
 line ends of held wiring, which the router reports but cannot move. The
 branch for added cells is therefore still open; holding the clock nets is
 one part of its repair, the line ends of held wiring next to new wiring the
-other. The neighbours by shape
+other. Run E17, E16 with the neighbours taken within 6 um instead of 3
+(21,708 neighbours, 41,834 held), went 185, 24 and then stayed at 22
+(end-of-line keep-out 15, end-of-line 5, shorts 2 on M2 to M4) and was
+stopped in iteration 6: a wider ring halves the markers at held line ends
+but does not clear them. The next step is to release the held nets that the
+remaining markers name and route again, as the stage already does for a
+pin without access. The neighbours by shape
 were taken out again, so that the stage's path without added cells is the
 one that signed off R6. Run E15, the stage as it now stands on R6's routed
 database at 8 threads, rerouted the same seven nets among the same 4,825

@@ -132,8 +132,8 @@ Open (RC correlation and endpoint slack stand in signoff/pending with their figu
   keeps the design that pin_access read. On R7 (four hold buffers added)
   that second session stayed at 231 router markers, 115 of them clock-tree
   nets against the supply rails on M2; with the clock nets held (run E16)
-  44 end-of-line markers at the line ends of held wiring remained
-  (runs/closure_route.rst). Without added cells, as on R6, the stage is
+  44 end-of-line markers at the line ends of held wiring remained, and 22
+  with neighbours taken within 6 um (run E17) (runs/closure_route.rst). Without added cells, as on R6, the stage is
   the one that signed off (run E15: R6's repaired database bit for bit).
 - The configuration answer is proved correct only while `clk` makes at
   least four edges in every `ring_clk` period; below that the ring node can
