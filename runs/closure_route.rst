@@ -805,8 +805,12 @@ other. Run E17, E16 with the neighbours taken within 6 um instead of 3
 (end-of-line keep-out 15, end-of-line 5, shorts 2 on M2 to M4) and was
 stopped in iteration 6: a wider ring halves the markers at held line ends
 but does not clear them. The next step is to release the held nets that the
-remaining markers name and route again, as the stage already does for a
-pin without access. The neighbours by shape
+remaining markers name and route again, each time in a session of its own.
+The stage's retry after DRT-1231 calls the router a second time in the same
+session, which by the same reading of the router's source works on the
+design of the first call; on R7 the retry went 435, 235, 231 where the
+first call had reached 118 in two iterations. That retry has not been moved
+to a session of its own and is not tested apart. The neighbours by shape
 were taken out again, so that the stage's path without added cells is the
 one that signed off R6. Run E15, the stage as it now stands on R6's routed
 database at 8 threads, rerouted the same seven nets among the same 4,825
