@@ -19,54 +19,61 @@ Parasitic estimates
 The resistance and capacitance per um that global routing assumes for each
 routing layer must lie within 5% of what OpenRCX extracts on this block. The
 flow reads the platform's setRC.tcl and then replaces M2 to M7 with the
-values fitted on the detailed route of closure run R6 (flow/layer_rc.tcl);
-up to R6 it carried the values fitted on run R2. M1 and the vias keep the
-platform's values.
+values fitted on the detailed route of run R2 (flow/layer_rc.tcl). M1 and
+the vias keep the platform's values, which OpenRCX itself uses (17.2 ohm a
+cut on V1 to V3, 11.8 ohm on V4 and V5, 8.2 ohm on V6, no via
+capacitance). Read as described below, R2's values are 9 to 25% light in
+capacitance on M2 to M6 and 4.9% light in resistance on M2, so the target
+is not met. The values read on R6 meet it on R6 and R7 but are not in the
+flow yet, because global routing does not yet close with them (Closure
+runs below).
 
-The estimate column holds the values that were in the flow for R2, which
-were the east-side sample's fit for M2 to M6 and the platform's value for M7.
-The extracted column holds the values fitted on R2, which the flow carried
-from R3 to R6.
+``make rc-correlation`` extracts the routed database and reads the RC
+network that OpenRCX leaves in it, resistor by resistor. OpenRCX merges wire
+pieces and vias in series into one resistor of up to 50 ohm, so each
+resistor is split back into its pieces by walking the routed wire. A
+resistor carries its own ground capacitance, and each coupling capacitance
+hangs on the node that ends the resistor whose wire it was measured on, so
+both are booked to that resistor's layer. Via resistance is read on the
+resistors that hold one via alone. A resistor that spans several layers is
+shared out over them in proportion to length times the value of that
+layer's single-layer resistors (23% of the resistors, mostly on M2 and M3).
+The value of a layer is the sum over its wire divided by its routed length,
+with wire ends, fringe and the coupling at pins included.
 
-.. csv-table:: Signal layers on run R2, estimate against extraction
-   :header: Layer, Nets fitted, R estimate (ohm/um), R extracted (ohm/um), R ratio, C estimate (fF/um), C extracted (fF/um), C ratio, Estimate within 5%
+The check compares every net's summed resistance, ground and coupling
+capacitance with its totals in the SPEF of the same extraction (within
+0.5%) and each layer's length with the routed length (within 1%). It fails
+on either, and when a signal layer from M2 to M7 is more than 5% off in
+resistance or capacitance. Clock nets are listed but not judged, because
+the estimate has no values of its own for the tree's non-default rule
+(on R6 their capacitance per um lies within 4% of the signal value on M2
+and M3 and 13 to 15% below it on M4 to M6, where the rule's wider spacing
+takes off coupling).
 
-   M2, 374, 29.69, 29.63, 1.002, 0.1522, 0.1313, 1.159, no (C)
-   M3, 921, 31.25, 31.19, 1.002, 0.1335, 0.1431, 0.933, no (C)
-   M4, 518, 18.02, 17.95, 1.004, 0.1790, 0.1679, 1.067, no (C)
-   M5, 251, 19.11, 19.01, 1.006, 0.1603, 0.1598, 1.003, yes
-   M6, 579, 11.86, 11.88, 0.998, 0.1757, 0.1946, 0.903, no (C)
-   M7, 29, 12.53, 12.69, 0.987, 0.1470, 0.1821, 0.808, no (C)
+.. csv-table:: Signal layers read on the closure routes R6 and R7
+   :header: Layer, R on R6 (ohm/um), R on R7 (ohm/um), C on R6 (fF/um), C on R7 (fF/um), C R7 against R6, C in the flow against R6
 
-On R2 the sample's resistance held within 1.3% on every layer. Its
-capacitance was 7 to 19% off on five layers, because the east side alone had
-fewer neighbours than the full block. Over whole nets of 10 um and more, the
-global route estimate gave 0.895 of the extracted capacitance on R2 (median
-0.898). The values now
-in the flow meet the target on R2 by construction. Whether they hold on
-another route is to be measured on the closure run.
+   M2, 31.17, 31.17, 0.1753, 0.1753, 0.0%, 0.749
+   M3, 32.38, 32.38, 0.1576, 0.1576, 0.0%, 0.908
+   M4, 18.38, 18.38, 0.1898, 0.1901, +0.2%, 0.885
+   M5, 19.15, 19.16, 0.1790, 0.1800, +0.6%, 0.893
+   M6, 11.92, 11.93, 0.2129, 0.2117, -0.6%, 0.914
+   M7, 12.56, 12.56, 0.1830, 0.1889, +3.2%, 0.995
 
-Placement and the clock tree keep the platform's single signal value
-(``set_wire_rc -signal``). The clock tree estimates the clock nets with the
-M5 value of the table, because the trunks run on M5.
-
-Fitting method
---------------
-
-``make rc-correlation`` extracts the routed database and reads the total of
-each net from the SPEF (resistance as the sum of its resistors, capacitance
-as its total with coupling counted to ground). Routed lengths are measured
-point to point on each layer from the wires in the database, and each via is
-counted by its lower layer.
-
-Nets with at least 90% and at least 2 um of their routed length on one layer
-are fitted against that length, their via count and a constant, after the
-part of their other layers has been taken off. The constant takes the pin
-and wire-end parts and the via term the cuts, so the slope is the value per
-um of the layer alone. The part of the other layers comes from a second fit
-over every net, with the length on each layer as a variable of its own. A
-layer is judged only when 20 nets or more are fitted on it, and the check
-fails when a judged layer is more than 5% off in resistance or capacitance.
+The values read on R6 hold on R7 within 0.6% on M2 to M6 and 3.2% on M7,
+whose routed length grew by 22% between the two routes, although R7 was
+built with other layer values and a different clock tree. Up to R7 the
+check fitted whole nets instead: the nets with 90% of their length on one
+layer against that length, their via count and a constant. That fit moved
+by up to 17% between the same two routes, because its constant and via
+terms traded against the slope, and it put the wire ends and the coupling
+at pins into the constant, which the estimate never applies. Its values lay
+9 to 25% below the reading in capacitance on M2 to M6, and 4.9% below in
+resistance on M2, where every wire piece adds its end extension (0.52 ohm).
+The fit now runs as ``make rc-regression``. It writes the net table of the
+endpoint breakdown and prints its values beside the check without judging
+them.
 
 Stage setup margins
 -------------------
@@ -171,7 +178,8 @@ Closure run
 ~~~~~~~~~~~
 
 On the closure route R5, with the layer values fitted on R2 in the flow,
-resistance holds within 1.5% on every signal layer and capacitance within
+and judged by the dominant-layer fit then in use, resistance holds within
+1.5% on every signal layer and capacitance within
 5% on M2, M3, M4 and M6. M5 reads 7.1% and M7 8.6% light (26 nets on M7),
 and 68.4% of the endpoints lie within 25 ps of their extracted slack after
 global routing. The stage margins that R5 asks are below those in the flow,
@@ -228,6 +236,23 @@ off, and the target stays open after two attempts (the values of R3, runs
 C8 and G8, and those of R6, run R7). The runs are in the run record Closure
 route of the frozen RTL.
 
+Layer values read on R6 (third attempt)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timed again with the values read on R6, R6's own global route gives 84.6%
+of the endpoints within 25 ps of their extracted slack (68.4% with R2's
+values) and asks a global-route margin of 40.9 ps at the 99th percentile of
+the critical endpoints (largest 41.6 ps). Global routing with these values
+reads the placed block up to 33% heavier than before, and in scratch runs
+from the same placement as R8 the repair to a 45 ps margin was followed by a hold
+repair and legalisation that took setup back to +0.9 ps (run G9c). The
+clock tree estimates its wires with the M5 value, so its estimate is set
+apart from the layer values before they change: with the M5 value read on
+R6 the register clock spread grew from 25.2 to 31.6 ps (run G9). Closing
+global routing on the new values, before the repair stage can take up what
+is left, is the open part of this attempt (run record Closure route of the
+frozen RTL).
+
 Checks
 ------
 
@@ -237,7 +262,11 @@ Checks
    * - Target
      - Does
    * - ``make rc-correlation``
-     - extracts the routed database (or takes ``SPEF``), prints the per-layer fit and the whole-net ratios, and fails when a judged layer is more than 5% off
+     - extracts the routed database, reads each layer's resistance and capacitance from the extracted network, and fails when a signal layer from M2 to M7 is more than 5% off, or when the network does not add up to the SPEF or to the routed lengths
+   * - ``make rc-correlation-bad``
+     - shows that check failing on an estimate with the M5 capacitance halved, on a SPEF with every resistance and capacitance scaled by 1.5, and on a missing database
+   * - ``make rc-regression``
+     - fits the extracted net totals against routed length, vias and a constant, prints the per-layer fit and the whole-net ratios without judging them, and writes the net table of the endpoint breakdown
    * - ``make endpoint-slack``
      - compares the setup slack of every endpoint at global route with its extracted slack, and fails below 95% within 25 ps
    * - ``make endpoint-slack-bad``

@@ -9,13 +9,14 @@ SPEF ?=
 LAYER_RC ?= flow/layer_rc.tcl
 RCX_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 TIMING_DIR ?= $(BUILD_DIR)/timing
+BAD_DIR = $(TIMING_DIR)/bad
 
 # Make passes command-line variables such as SPEF to every recipe, so each script call below sets
 # its whole environment.
 EXTRACTED_SPEF = $(or $(SPEF),$(TIMING_DIR)/7_route.spef)
 TIMING_ENV = LAYER_RC=$(LAYER_RC) RCX_RULES=$(RCX_RULES)
 
-.PHONY: rc-correlation endpoint-slack endpoint-slack-bad endpoint-breakdown stage-margins
+.PHONY: rc-correlation rc-regression rc-correlation-bad endpoint-slack endpoint-slack-bad endpoint-breakdown stage-margins
 
 # extraction
 $(TIMING_DIR)/stamps/extract: $(ROUTE_DB) $(RCX_RULES) scripts/extract_spef.tcl FORCE
@@ -58,18 +59,40 @@ $(TIMING_DIR)/cts_slack.txt: $(TIMING_DIR)/stamps/cts_slack
 	  $(OPENROAD) -log $(TIMING_DIR)/cts_slack.log scripts/slack_table.tcl
 
 # checks
-rc-correlation: $(TIMING_DIR)/groute_slack.txt $(EXTRACTED_SPEF)
+# The per-layer values are read from the extracted network itself. The net-by-net regression
+# beside it writes the net table of the endpoint breakdown.
+rc-correlation:
+	ROUTE_DB=$(ROUTE_DB) SPEF_OUT=$(TIMING_DIR)/rc_correlation.spef TABLE=$(TIMING_DIR)/rc_layers.txt $(TIMING_ENV) \
+	  $(OPENROAD) -log $(TIMING_DIR)/rc_correlation.log scripts/rc_correlation.tcl
+
+rc-regression: $(TIMING_DIR)/groute_slack.txt $(EXTRACTED_SPEF)
 	ROUTE_DB=$(ROUTE_DB) SPEF=$(EXTRACTED_SPEF) ESTIMATE_SPEF=$(TIMING_DIR)/groute_estimate.spef \
 	  NET_TABLE=$(TIMING_DIR)/rc_nets.txt $(TIMING_ENV) \
-	  $(OPENROAD) -log $(TIMING_DIR)/rc_correlation.log scripts/rc_correlation.tcl
+	  $(OPENROAD) -log $(TIMING_DIR)/rc_regression.log scripts/rc_regression.tcl
+
+# The check must fail on an estimate with M5 capacitance halved, on a SPEF of the same route with
+# every R and C scaled by 1.5 put in place of its own, and on a missing database.
+rc-correlation-bad:
+	@mkdir -p $(BAD_DIR)
+	$(MAKE) $(EXTRACTED_SPEF)
+	awk '/^\*D_NET/ { $$3 *= 1.5 } /^\*(CAP|RES)/ { scaled = 1 } /^\*(CONN|END)/ { scaled = 0 } \
+	  scaled && $$1 ~ /^[0-9]+$$/ { $$NF *= 1.5 } { print }' $(EXTRACTED_SPEF) > $(BAD_DIR)/rc_scaled.spef
+	! ROUTE_DB=$(ROUTE_DB) SPEF_OUT=$(BAD_DIR)/rc_light.spef SPEF_CHECK=$(BAD_DIR)/rc_scaled.spef TABLE=$(BAD_DIR)/rc_light.txt \
+	  LAYER_RC=tests/cases/layer_rc_m5_light.tcl RCX_RULES=$(RCX_RULES) \
+	  $(OPENROAD) scripts/rc_correlation.tcl > $(BAD_DIR)/check_rc_light.log
+	grep -q '^FAIL rc_correlation: estimate over extracted off by more than 5% on .*M5 capacitance 0\.[3-5]' $(BAD_DIR)/check_rc_light.log
+	grep -q '^FAIL rc_correlation: .* nets differ from the SPEF' $(BAD_DIR)/check_rc_light.log
+	! ROUTE_DB=$(BAD_DIR)/missing.odb SPEF_OUT=$(BAD_DIR)/rc_missing.spef TABLE=$(BAD_DIR)/rc_missing.txt $(TIMING_ENV) \
+	  $(OPENROAD) scripts/rc_correlation.tcl > $(BAD_DIR)/check_rc_missing.log
+	grep -q '^FAIL inputs' $(BAD_DIR)/check_rc_missing.log
+	@echo "rc-correlation-bad: the light M5 estimate, the scaled SPEF and the missing database all fail"
 
 endpoint-slack: $(TIMING_DIR)/groute_slack.txt $(TIMING_DIR)/route_slack.txt
 	ESTIMATE_TABLE=$(TIMING_DIR)/groute_slack.txt EXTRACTED_TABLE=$(TIMING_DIR)/route_slack.txt \
 	  $(OPENROAD) -log $(TIMING_DIR)/endpoint_slack.log scripts/endpoint_slack.tcl
 
-# The breakdown reads the net table that rc-correlation writes, pass or fail.
 endpoint-breakdown: $(TIMING_DIR)/groute_slack.txt $(EXTRACTED_SPEF)
-	-$(MAKE) rc-correlation
+	$(MAKE) rc-regression
 	test -s $(TIMING_DIR)/rc_nets.txt
 	GROUTE_DB=$(GROUTE_DB) SPEF=$(EXTRACTED_SPEF) NET_TABLE=$(TIMING_DIR)/rc_nets.txt \
 	  WORK_DIR=$(TIMING_DIR)/breakdown $(TIMING_ENV) \
@@ -82,7 +105,6 @@ stage-margins: $(foreach stage,place cts groute route,$(TIMING_DIR)/$(stage)_sla
 # The check must fail on the routed database read with every extracted R and C scaled by 1.5, on a
 # table that has lost a tenth of its endpoints, on a SPEF without every fiftieth net, and on a
 # missing SPEF.
-BAD_DIR = $(TIMING_DIR)/bad
 
 endpoint-slack-bad: $(TIMING_DIR)/groute_slack.txt $(TIMING_DIR)/route_slack.txt $(EXTRACTED_SPEF)
 	@mkdir -p $(BAD_DIR)

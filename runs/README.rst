@@ -542,6 +542,36 @@ timed on OpenRCX's extraction at each corner by the sign-off run.
      - 0 after the route's 8 iterations; repair stage stopped at 231 router markers (not converged)
      - 13,502
      - closure_route.rst
+   * - G9
+     - 3f299f1 with the layer values read on R6 and a 45 ps global-route margin, 4 threads
+     - global route
+     - +32.3 (-133.0 before repair)
+     - 0
+     - +9.9 at FF, 391 hold buffers
+     - 0 (M6 over a macro at most 87.3%)
+     - not run
+     - 13,520
+     - closure_route.rst
+   * - G9b
+     - G9 with the clock-tree wire estimate set to the clock wiring read on R6, 3 threads
+     - clock tree
+     - met (register spread 36.1 ps at SS)
+     - 0
+     - met at FF
+     - not run
+     - not run
+     - 13,438
+     - closure_route.rst
+   * - G9c
+     - G9 with the clock-tree wire estimate set to the M5 value fitted on R2, 3 threads
+     - global route
+     - +0.9 (-123.5 before repair, +45.6 after setup repair)
+     - 0
+     - +6.9 at FF, 824 hold buffers
+     - 0 (M6 over a macro at most 85.9%)
+     - not run
+     - 13,519
+     - closure_route.rst
 
 Run R6 is the closure run of record: one make route and one make signoff
 from an empty build, signed off with SIGNOFF PASS (closure_route.rst). Run

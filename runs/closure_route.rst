@@ -816,3 +816,97 @@ one that signed off R6. Run E15, the stage as it now stands on R6's routed
 database at 8 threads, rerouted the same seven nets among the same 4,825
 neighbours, moved the same 131, and wrote a repaired database bit for bit
 as R6's (MD5 0ec673ce on both).
+
+Per-layer values read from the extracted network (runs G9 to G9c)
+-----------------------------------------------------------------
+
+The dominant-layer fit that judged RC correlation up to R7 moved by 17% on
+M5 between R6 and R7, and other forms of regression over whole nets moved
+by 5 to 12% on some layer (a shared constant, a via term per cut layer,
+nets with 70% or 80% of their length on one layer). OpenRCX leaves its RC
+network in the database, so the check now reads each layer's resistance
+and capacitance from that network resistor by resistor
+(scripts/rc_correlation.tcl, Timing margins). On R6 and R7 every net's sum
+matches its SPEF totals to 0.003% at worst and every layer's length the
+routed length to 0.01%, and the readings agree within 0.6% on M2 to M6 and
+3.2% on M7. With the values that the flow carries (fitted on R2), R6 reads::
+
+  kind    layer  length_um  ohm_um  total_ff_um  est_ohm_um  est_ff_um  r_ratio  c_ratio
+  signal  M2       78915.1   31.17       0.1753       29.63     0.1313    0.951    0.749
+  signal  M3      125784.9   32.38       0.1576       31.19     0.1431    0.963    0.908
+  signal  M4      111070.7   18.38       0.1898       17.95     0.1679    0.977    0.885
+  signal  M5       79101.3   19.15       0.1790       19.01     0.1598    0.992    0.893
+  signal  M6      121585.4   11.92       0.2129       11.88     0.1946    0.996    0.914
+  signal  M7       16138.0   12.56       0.1830       12.69     0.1821    1.010    0.995
+  FAIL rc_correlation: estimate over extracted off by more than 5% on M2 capacitance 0.749,
+    M3 capacitance 0.908, M4 capacitance 0.885, M5 capacitance 0.893, M6 capacitance 0.914
+
+The fit had put wire ends and the coupling at pins into its constant term,
+which the estimate never applies. With R6's readings as layer values, the
+check passes on R6 (where they were read) and on R7, a route that did not
+take part, at 0.969 on M7 and within 0.6% elsewhere. ``make
+rc-correlation-bad`` shows it failing on R6 with the M5 capacitance halved
+(0.446), on a SPEF with every R and C scaled by 1.5 in place of its own
+(63,484 nets off), and on a missing database.
+
+R6's global-routed database, timed again with R6's readings and compared
+with its extracted slack, gives 84.6% of the endpoints within 25 ps (68.4%
+with the flow's values) and a 99th percentile over the critical endpoints
+of 40.9 ps (78.5 ps), largest 41.6 ps. Placement and the clock tree keep
+their rows, since they estimate with ``set_wire_rc``.
+
+Three scratch runs took R6's readings through the clock tree and global
+routing at 3 and 4 threads, with the global-route margin set to 45 ps from
+that percentile. They share G9's placement, which has one cell mirrored
+differently from R6's, as R8's has (next sections):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock-tree wire estimate
+     - Register spread at SS (ps)
+     - Global route before repair (ps)
+     - After repair (ps)
+     - Hold buffers
+   * - R6 (flow)
+     - M5 value fitted on R2
+     - 25.2
+     - +5.8
+     - +99.6 (margin 100)
+     - 446
+   * - G9
+     - M5 value read on R6
+     - 31.6
+     - -133.0
+     - +32.3
+     - 391
+   * - G9b
+     - clock wiring read on R6 (25.76 ohm/um, 0.1643 fF/um)
+     - 36.1
+     - not run
+     - not run
+     - not run
+   * - G9c
+     - M5 value fitted on R2, set explicitly
+     - 24.9
+     - -123.5
+     - +0.9
+     - 824
+
+The clock tree estimates its wires with the M5 value (``set_wire_rc -clock
+-layer M5``), so the new M5 value also changes the tree. Pinning the clock
+estimate to the value R6's tree was built with gives R6's spread back
+(G9c), but global routing then reads the same placement 129 ps worse than
+R6 did before repair, because the layer values are up to 33% heavier in
+capacitance. The repair reached +45.6 ps, and the 824 hold buffers that
+followed (608 endpoints under 10 ps at FF, against 446 buffers on R6) and
+legalisation took it back to +0.9 ps. The worst path runs from bank 5's
+read register to the operand mux through two long-wire buffers (27.8 and
+15.8 fF) with 41 ps of adverse skew. By the 40.9 ps that the correlation
+now gives, a route from G9c would end near -40 ps and leave setup to the
+repair stage, whose branch for added or moved cells does not converge yet
+(next section). The readings are therefore not in the flow yet: the flow
+keeps R2's values, RC correlation fails on them as shown above, and the
+third attempt stands at values read on R6 and confirmed on R7's route,
+with the closure at global route that they need still to be done.

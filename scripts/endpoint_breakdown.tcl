@@ -299,7 +299,7 @@ read_spef $data_spef
 set slacks(extracted) [endpoint_slacks]
 
 # per-net data
-# Routed lengths, vias and extracted totals come from the net table of rc_correlation.tcl.
+# Routed lengths, vias and extracted totals come from the net table of rc_regression.tcl.
 set nets {}
 set channel [open $net_table]
 gets $channel header
