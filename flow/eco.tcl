@@ -18,9 +18,15 @@ foreach lib $lib_files_ff {
 # then made by pin_access, and the detailed router of that session keeps the design that pin_access
 # read (it updates only the instances when run again), so the wiring changes after it are lost to
 # it (run E14). The repaired database and the stage's state are then written, and a second session
-# (ECO_PHASE route) routes them.
+# (ECO_PHASE route) routes them. A routing session that ends with violations writes its database
+# and hands the nets of its markers to the next session (ECO_ROUND), which routes them again with
+# the rest held, as the stage does with the routed stage's leftover markers.
 set phase [expr {[info exists env(ECO_PHASE)] ? $env(ECO_PHASE) : "repair"}]
-if {$phase eq "route"} {
+set round [expr {[info exists env(ECO_ROUND)] ? $env(ECO_ROUND) : 1}]
+set last_round 4
+if {$phase eq "route" && $round > 1} {
+  read_db $build_dir/8_eco_round[expr {$round - 1}].odb
+} elseif {$phase eq "route"} {
   read_db $build_dir/8_eco_repaired.odb
 } else {
   read_db $build_dir/7_route.odb
@@ -372,13 +378,23 @@ if {$phase eq "repair" && [llength $moved]} {
   }
   file mkdir $build_dir/logs
   puts "eco: routing in a second session, log $build_dir/logs/8_eco_route.log"
-  exec -ignorestderr env ECO_PHASE=route openroad -exit -no_splash -threads [ord::thread_count] \
+  exec -ignorestderr env ECO_PHASE=route ECO_ROUND=1 openroad -exit -no_splash -threads [ord::thread_count] \
     -log $build_dir/logs/8_eco_route.log $script >@ stdout 2>@ stderr
   exit 0
 }
 if {$phase eq "route"} {
   source $build_dir/8_eco_state.tcl
-  puts "eco: routing session, [llength $moved] added or moved cells, [dict size $rerouted] nets to route"
+  if {$round > 1} {
+    set rerouted {}
+    foreach name $marked {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "round $round: marked net $name is not in the database"
+      }
+      unroute $net
+    }
+  }
+  puts "eco: routing session, round $round, [llength $moved] added or moved cells, [dict size $rerouted] nets to route"
 }
 
 # held wiring
@@ -507,20 +523,28 @@ if {![llength $moved] && !$dirty} {
       lappend regions [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
     }
   }
+  # With cells added or moved, clock-tree nets and nets with a non-default rule are held wherever
+  # they run: as neighbours they met the supply rails on M2 (115 of the 231 markers of R7's
+  # repair route), and held they do not (run E16).
   set near {}
   set far {}
+  set held_clock 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
     }
     set shapes [wire_shapes [$net getWire]]
-    if {[boxes_touch [shapes_box $shapes] $regions]} {
+    if {[llength $moved] && ([$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL")} {
+      incr held_clock
+      dict set far [$net getName] $shapes
+    } elseif {[boxes_touch [shapes_box $shapes] $regions]} {
       dict set near [$net getName] $shapes
     } else {
       dict set far [$net getName] $shapes
     }
   }
-  puts "eco: [dict size $rerouted] nets to route, [dict size $near] neighbours, [dict size $far] held"
+  puts "eco: [dict size $rerouted] nets to route, [dict size $near] neighbours, [dict size $far] held\
+    ([llength $moved] added or moved cells, $held_clock clock or non-default-rule nets held)"
 
 
   # the neighbour farthest from the nets to be routed carries the FIXED wiring
@@ -554,6 +578,10 @@ if {![llength $moved] && !$dirty} {
     hold_net [$block findNet $name]
   }
   puts "eco: [dict size $far] routed nets held in [expr {[clock seconds] - $started}] s"
+  # Markers at the line ends of held wiring stay where they are (runs E16, E17: 44 and 22 after
+  # the second iteration), so a session with added cells stops after eight iterations and leaves
+  # what remains to the next round.
+  set end_iteration [expr {[llength $moved] ? 8 : 20}]
   set detached {}
   set attempt 0
   while 1 {
@@ -570,7 +598,7 @@ if {![llength $moved] && !$dirty} {
       }
     }
     if {![catch {tee -variable route_log "detailed_route -no_pin_access \
-        -output_drc $reports/eco_route_drc.rpt -droute_end_iter 20 -verbose 1"} message]} {
+        -output_drc $reports/eco_route_drc.rpt -droute_end_iter $end_iteration -verbose 1"} message]} {
       break
     }
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
@@ -636,6 +664,39 @@ puts $channel "antenna violations: $antennas"
 close $channel
 puts "eco: $violations_before violations before, $violations after, $antennas antenna violations"
 
+if {[string is integer -strict $violations] && $violations > 0 && $phase eq "route" && $round < $last_round} {
+  set channel [open $reports/eco_route_drc.rpt]
+  set text [read $channel]
+  close $channel
+  file copy -force $reports/eco_route_drc.rpt $reports/eco_route_drc_round$round.rpt
+  set marked {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco_route_drc.rpt names net $name, which the database does not hold"
+    }
+    if {[$net isSpecial] || [lsearch -exact $marked [$net getName]] >= 0} {
+      continue
+    }
+    lappend marked [$net getName]
+  }
+  if {![llength $marked]} {
+    error "round $round left $violations violations, but eco_route_drc.rpt names no signal net"
+  }
+  write_db $build_dir/8_eco_round$round.odb
+  set channel [open $build_dir/8_eco_state.tcl a]
+  puts $channel [list set marked $marked]
+  close $channel
+  set next [expr {$round + 1}]
+  puts "eco: round $round left $violations violations on [llength $marked] nets; round $next routes them,\
+    log $build_dir/logs/8_eco_route$next.log"
+  exec -ignorestderr env ECO_PHASE=route ECO_ROUND=$next openroad -exit -no_splash -threads [ord::thread_count] \
+    -log $build_dir/logs/8_eco_route$next.log [info script] >@ stdout 2>@ stderr
+  exit 0
+}
 if {![string is integer -strict $violations] || $violations > 0} {
   write_db $build_dir/8_eco_failed.odb
   error "the repaired route has $violations detailed-route violations, see $reports/eco_route_drc.rpt"
