@@ -248,10 +248,15 @@ from the same placement as R8 the repair to a 45 ps margin was followed by a hol
 repair and legalisation that took setup back to +0.9 ps (run G9c). The
 clock tree estimates its wires with the M5 value, so its estimate is set
 apart from the layer values before they change: with the M5 value read on
-R6 the register clock spread grew from 25.2 to 31.6 ps (run G9). Closing
-global routing on the new values, before the repair stage can take up what
-is left, is the open part of this attempt (run record Closure route of the
-frozen RTL).
+R6 the register clock spread grew from 25.2 to 31.6 ps (run G9), and with
+the clock estimate kept at the M5 value fitted on R2 it stayed at R6's. The
+loss to +0.9 ps came from legalising the repairs' buffers, which moved
+cells by up to 20.8 um; a second setup and hold repair after that
+legalisation, which found three endpoints under the margin, closed global
+routing at +45.1 ps and +10.0 ps of hold at FF (run G10). The values, the
+pinned clock estimate and the second repair pass are not yet in the flow:
+a detailed route and sign-off with them is the open part of this attempt
+(run record Closure route of the frozen RTL).
 
 Checks
 ------

@@ -532,6 +532,16 @@ timed on OpenRCX's extraction at each corner by the sign-off run.
      - 185, 24, then 22 router markers (end-of-line at held wiring); stopped in iteration 6
      - 13,502
      - closure_route.rst
+   * - E18
+     - E16's repaired database of R7 with routing rounds (flow/eco.tcl as committed after 745fafb), 8 threads
+     - repair stage with added cells, routing rounds
+     - +32.6 (repair stage, before)
+     - 0
+     - +1.6 at FF after 4 hold buffers
+     - not run
+     - round 1: 225, 46, 44 markers on 24 nets; round 2 killed for memory, then lost with its machine
+     - 13,502
+     - closure_route.rst
    * - R7
      - 239b992 (layer values fitted on R6), make signoff from an empty build; repair stage at 8a1bcdd
      - synthesis to repair stage
@@ -572,9 +582,43 @@ timed on OpenRCX's extraction at each corner by the sign-off run.
      - not run
      - 13,519
      - closure_route.rst
+   * - G9d
+     - G9c with the hold repair given the 45 ps setup margin (``-setup_margin 45``), 4 threads
+     - global route
+     - +0.9 (the same as G9c)
+     - 0
+     - +6.9 at FF, 824 hold buffers
+     - 0
+     - not run
+     - 13,519
+     - closure_route.rst
+   * - G10
+     - 745fafb with the values read on R6 and the clock-tree estimate of G9c, from R8's placement; after the first repair and legalisation, a second setup and hold repair and legalisation, 4 threads
+     - global route
+     - +45.1 (+45.6 after the first setup repair, +0.9 after its legalisation, 3 endpoints repaired in the second pass)
+     - 0
+     - +10.0 at FF, 824 and 19 hold buffers
+     - 0 (M6 over a macro at most 85.9%)
+     - not run
+     - 13,522
+     - closure_route.rst
+   * - R8
+     - 0c63dc8, flow 745fafb, one make signoff from a fresh clone and an empty build, 8 threads
+     - synthesis to sign-off
+     - +22.3
+     - 0
+     - met (+3.0 at FF)
+     - 0
+     - 5 router markers after the route, 0 after the repair stage; SIGNOFF PASS
+     - 13,484
+     - closure_route.rst
 
-Run R6 is the closure run of record: one make route and one make signoff
-from an empty build, signed off with SIGNOFF PASS (closure_route.rst). Run
+Run R8 is the closure run of record: one make signoff from a fresh clone
+and an empty build, signed off with SIGNOFF PASS and every figure equal to
+R6's (closure_route.rst). Run G10 closed global routing with the layer
+values read on R6 once a second repair followed the legalisation; it is
+not routed yet. Run R6, one make route and one make signoff from an empty
+build, was the first signed off with SIGNOFF PASS. Run
 R7 took the layer values fitted on R6: its route converged to zero in eight
 iterations, but RC correlation still missed on M5 and M7 and its repair
 stage, which had to add four hold buffers, did not converge; the values were
