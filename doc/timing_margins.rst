@@ -254,9 +254,14 @@ loss to +0.9 ps came from legalising the repairs' buffers, which moved
 cells by up to 20.8 um; a second setup and hold repair after that
 legalisation, which found three endpoints under the margin, closed global
 routing at +45.1 ps and +10.0 ps of hold at FF (run G10). The values, the
-pinned clock estimate and the second repair pass are not yet in the flow:
-a detailed route and sign-off with them is the open part of this attempt
-(run record Closure route of the frozen RTL).
+pinned clock estimate and the second repair pass are not yet in the flow.
+G10's detailed route, made with them, reads within 1.2% of them on every
+signal layer from M2 to M7, so the check passes there, and endpoint slack
+after global routing reaches 87.18% within 25 ps. Finished without the
+repair stage, G10 signed off at +7.2 ps of setup at SS. The repair stage
+would add one slew buffer on that route and take its branch for added
+cells, which does not converge yet; that branch is what keeps the values
+out of the flow (run record Closure route of the frozen RTL).
 
 Checks
 ------

@@ -602,6 +602,16 @@ timed on OpenRCX's extraction at each corner by the sign-off run.
      - not run
      - 13,522
      - closure_route.rst
+   * - G10 route
+     - G10's global route through the route stage with the values read on R6, 8 threads
+     - detailed route
+     - +7.2 (sign-off of the route without the repair stage)
+     - 0
+     - met (+5.2 at FF)
+     - 0
+     - 0 router markers after 8 iterations, 0 deck markers; SIGNOFF PASS (lock not applicable); RC correlation passes (within 1.2%), endpoint slack 87.18%; repair stage: one slew buffer, its rounds left 27 then 11 markers
+     - 13,522
+     - closure_route.rst
    * - R8
      - 0c63dc8, flow 745fafb, one make signoff from a fresh clone and an empty build, 8 threads
      - synthesis to sign-off
@@ -616,8 +626,9 @@ timed on OpenRCX's extraction at each corner by the sign-off run.
 Run R8 is the closure run of record: one make signoff from a fresh clone
 and an empty build, signed off with SIGNOFF PASS and every figure equal to
 R6's (closure_route.rst). Run G10 closed global routing with the layer
-values read on R6 once a second repair followed the legalisation; it is
-not routed yet. Run R6, one make route and one make signoff from an empty
+values read on R6 once a second repair followed the legalisation; routed,
+it passes RC correlation and, finished without the repair stage, signs
+off with SIGNOFF PASS. Run R6, one make route and one make signoff from an empty
 build, was the first signed off with SIGNOFF PASS. Run
 R7 took the layer values fitted on R6: its route converged to zero in eight
 iterations, but RC correlation still missed on M5 and M7 and its repair

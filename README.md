@@ -118,13 +118,20 @@ Open (RC correlation and endpoint slack stand in signoff/pending with their figu
   route R7 (M7 3.1% off, the rest within 0.6%). With them in a scratch
   run from R8's placement, global routing closed at +45.1 ps against the
   45 ps margin that the correlation asks, once a second setup and hold
-  repair followed the legalisation of the first (run G10); they are not yet in
-  the flow, and the detailed route and sign-off with them are to do. Earlier attempts: R3's values (runs C8 and G8) and
+  repair followed the legalisation of the first (run G10). G10's route (8
+  iterations, 0 markers) passes RC correlation, every signal layer within
+  1.2%, and its finished layout, made without the repair stage, signed
+  off with SIGNOFF PASS in a scratch tree (+7.2 ps setup at SS, +5.2 ps
+  hold at FF; runs/signoff_g10_summary.txt). The values are not yet in
+  the flow: on that route the repair stage adds one slew buffer and takes
+  its branch for added cells, which does not converge yet (next item).
+  Earlier attempts: R3's values (runs C8 and G8) and
   R6's dominant-layer fit (route R7, M5 15.6% heavy) (Timing margins,
   runs/closure_route.rst).
 - Endpoint slack after global routing, 68.4% within 25 ps against 95% on
-  R8 (as on R6; 84.6% on R6's global route timed with the values read on
-  R6, 76.5% on R7). Three attempts on R2 reached at best 92.0%; the rest is
+  R8 (as on R6); 87.18% on G10, global route and route both with the
+  values read on R6 (84.6% on R6's global route timed with them, 76.5% on
+  R7). Three attempts on R2 reached at best 92.0%; the rest is
   pin, via and coupling capacitance that the global-route estimate cannot
   carry (runs/endpoint_slack.rst).
 - Detailed routing starts with M6 over one macro at 91.5% of its free
@@ -140,8 +147,11 @@ Open (RC correlation and endpoint slack stand in signoff/pending with their figu
   44 end-of-line markers at the line ends of held wiring remained, and 22
   with neighbours taken within 6 um (run E17). The stage now hands the nets of
   the markers that a routing session leaves to a further session (up to
-  four rounds); the first round ran on run E18, and no later round has been
-  seen to finish (runs/closure_route.rst). Without added cells, as on R6
+  four rounds). On G10's route round 1 left 27 markers and round 2 11;
+  each round starts the next from inside its own session and keeps its
+  memory while it waits, so the kernel killed round 1's session during
+  round 2 and the stage reported an error. The rounds have to be run one
+  after another from outside the sessions (runs/closure_route.rst). Without added cells, as on R6
   and R8, the stage is the one that signed off (run E15: R6's repaired
   database bit for bit).
 - The configuration answer is proved correct only while `clk` makes at
