@@ -609,7 +609,7 @@ timed on OpenRCX's extraction at each corner by the sign-off run.
      - 0
      - met (+5.2 at FF)
      - 0
-     - 0 router markers after 8 iterations, 0 deck markers; SIGNOFF PASS (lock not applicable); RC correlation passes (within 1.2%), endpoint slack 87.18%; repair stage: one slew buffer, its rounds left 27 then 11 markers
+     - 0 router markers after 8 iterations, 0 deck markers; SIGNOFF PASS (lock not applicable); RC correlation passes (within 1.2%), endpoint slack 87.18%; repair stage: one slew buffer, its rounds left 27, then 11, then 48 markers (round 3 stopped)
      - 13,522
      - closure_route.rst
    * - R8

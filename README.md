@@ -147,7 +147,8 @@ Open (RC correlation and endpoint slack stand in signoff/pending with their figu
   44 end-of-line markers at the line ends of held wiring remained, and 22
   with neighbours taken within 6 um (run E17). The stage now hands the nets of
   the markers that a routing session leaves to a further session (up to
-  four rounds). On G10's route round 1 left 27 markers and round 2 11;
+  four rounds). On G10's route round 1 left 27 markers, round 2 11, and
+  round 3 stood at 48 when it was stopped;
   each round starts the next from inside its own session and keeps its
   memory while it waits, so the kernel killed round 1's session during
   round 2 and the stage reported an error. The rounds have to be run one
