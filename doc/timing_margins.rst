@@ -101,10 +101,10 @@ help from a later stage.
      - 112 ps
      - 112.3 ps on R3 (180.7 ps on R2, not applied, see below)
    * - Global route
-     - global route estimate, layer values of R2
+     - global route estimate, layer values read on R6
      - propagated
-     - 100 ps
-     - 100.3 ps on R2, timed again with the layer values of R2
+     - 45 ps, repaired twice (before and after legalisation)
+     - 40.9 ps on R6, timed again with the layer values read on R6 (100.3 ps on R2 with the layer values of R2, the margin until the third attempt)
    * - Detailed route
      - extracted
      - propagated

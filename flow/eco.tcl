@@ -20,8 +20,19 @@ foreach lib $lib_files_ff {
 # it (run E14). The repaired database and the stage's state are then written, and a second session
 # (ECO_PHASE route) routes them. A routing session that ends with violations writes its database
 # and hands the nets of its markers to the next session (ECO_ROUND), which routes them again with
-# the rest held, as the stage does with the routed stage's leftover markers.
+# the rest held, as the stage does with the routed stage's leftover markers. A session that asks
+# for another writes its phase, round and log into 8_eco_next and ends; flow/eco.mk starts the
+# sessions one after another, so that no session waits in memory for the next (run G10, where
+# the kernel killed a waiting session of 22.5 GB).
 set phase [expr {[info exists env(ECO_PHASE)] ? $env(ECO_PHASE) : "repair"}]
+if {[file exists $build_dir/8_eco_next]} {
+  error "$build_dir/8_eco_next is left from an earlier session; flow/eco.mk removes it before it starts one"
+}
+proc next_session {phase round log} {
+  set channel [open $::build_dir/8_eco_next w]
+  puts $channel [list $phase $round $log]
+  close $channel
+}
 set round [expr {[info exists env(ECO_ROUND)] ? $env(ECO_ROUND) : 1}]
 set last_round 4
 if {$phase eq "route" && $round > 1} {
@@ -146,9 +157,19 @@ if {$phase eq "repair"} {
 
   # The routed stage's extraction equals sign-off's (run R3: the same 358.9 ps on the worst pin), so
   # the 5% slew margin only covers the estimates of the nets that the repair itself buffers. The
-  # global-route stage repairs slew with a 30% margin, which is meant to leave nothing here.
+  # global-route stage repairs slew with a 30% margin, which is meant to leave nothing here. The
+  # repair therefore runs only where a pin breaks its limit on the extraction: on run G10's clean
+  # route the margin alone buffered a pin at 310.8 ps of 320, and that one buffer sent the stage
+  # into its branch for added cells. The SDC sets no fanout limit, and counting fanout violations
+  # crashed in CheckFanouts (signal 11, run G11), so slew and capacitance are counted.
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 5
+  set electrical_before [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  puts "eco: on the extraction, [join $electrical_before { and }] slew and capacitance violations"
+  if {[tcl::mathop::+ {*}$electrical_before]} {
+    repair_design -slew_margin 5
+  } else {
+    puts "eco: no pin over its limit, slew repair skipped"
+  }
   puts "eco: after repair_design, [sta::max_slew_violation_count] slew and\
     [sta::max_capacitance_violation_count] capacitance violations"
 
@@ -372,14 +393,8 @@ if {$phase eq "repair" && [llength $moved]} {
     puts $channel [list set $name [set $name]]
   }
   close $channel
-  set script [info script]
-  if {$script eq "" || ![file readable $script]} {
-    error "the stage script cannot find itself for its routing session"
-  }
-  file mkdir $build_dir/logs
+  next_session route 1 $build_dir/logs/8_eco_route.log
   puts "eco: routing in a second session, log $build_dir/logs/8_eco_route.log"
-  exec -ignorestderr env ECO_PHASE=route ECO_ROUND=1 openroad -exit -no_splash -threads [ord::thread_count] \
-    -log $build_dir/logs/8_eco_route.log $script >@ stdout 2>@ stderr
   exit 0
 }
 if {$phase eq "route"} {
@@ -691,10 +706,9 @@ if {[string is integer -strict $violations] && $violations > 0 && $phase eq "rou
   puts $channel [list set marked $marked]
   close $channel
   set next [expr {$round + 1}]
+  next_session route $next $build_dir/logs/8_eco_route$next.log
   puts "eco: round $round left $violations violations on [llength $marked] nets; round $next routes them,\
     log $build_dir/logs/8_eco_route$next.log"
-  exec -ignorestderr env ECO_PHASE=route ECO_ROUND=$next openroad -exit -no_splash -threads [ord::thread_count] \
-    -log $build_dir/logs/8_eco_route$next.log [info script] >@ stdout 2>@ stderr
   exit 0
 }
 if {![string is integer -strict $violations] || $violations > 0} {

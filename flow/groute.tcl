@@ -123,17 +123,34 @@ unset_case_analysis [get_ports scan_en]
 # to 30% under the limit (224 ps) is meant to leave the post-route repair nothing to buffer. On G5 this
 # margin added 92 buffers and resized 19 cells (0.1% of area).
 repair_design -slew_margin 30
-# Global routing times the critical endpoints up to 100 ps fast against extraction (99th
-# percentile on run R2 with the fitted layer values, mostly pin and via capacitance that the
-# estimate leaves out), so setup is repaired with that margin.
+# With the layer values read on run R6, global routing times the critical endpoints of R6's
+# global route up to 40.9 ps fast against their extracted slack (99th percentile, largest 41.6 ps;
+# 100 ps with the values fitted on R2), so setup is repaired with a 45 ps margin (Timing margins,
+# third attempt).
+set setup_margin 45
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 100
+repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
 
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_overflow_repair.rpt
+
+# second repair after legalisation
+# Legalising the repairs' buffers moved cells by up to 20.8 um on run G10 and took worst setup
+# from +45.6 to +0.9 ps on the long path from bank 5's read register to the operand mux, with only
+# three endpoints then under the margin. Setup and hold are repaired once more on the new global
+# route; that pass's own legalisation moved cells by 0.9 um at most and left +45.1 ps.
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+report_paths groute_after_legalise
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_overflow_repair2.rpt
 check_placement -verbose
 global_connect
 
