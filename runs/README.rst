@@ -612,6 +612,16 @@ timed on OpenRCX's extraction at each corner by the sign-off run.
      - 0 router markers after 8 iterations, 0 deck markers; SIGNOFF PASS (lock not applicable); RC correlation passes (within 1.2%), endpoint slack 87.18%; repair stage: one slew buffer, its rounds left 27, then 11, then 48 markers (round 3 stopped)
      - 13,522
      - closure_route.rst
+   * - G11
+     - G10's routed database through the repair stage of 25149d4 (slew repair only where a pin breaks its limit), 8 threads
+     - repair stage
+     - +7.2 (extracted, SS)
+     - 0
+     - met (+6.1 at FF)
+     - 0
+     - 0 slew and 0 capacitance violations on the extraction, slew repair skipped, nothing changed, detailed routing skipped, 0 markers
+     - 13,522
+     - closure_route.rst
    * - R8
      - 0c63dc8, flow 745fafb, one make signoff from a fresh clone and an empty build, 8 threads
      - synthesis to sign-off
