@@ -19,14 +19,14 @@ Parasitic estimates
 The resistance and capacitance per um that global routing assumes for each
 routing layer must lie within 5% of what OpenRCX extracts on this block. The
 flow reads the platform's setRC.tcl and then replaces M2 to M7 with the
-values fitted on the detailed route of run R2 (flow/layer_rc.tcl). M1 and
-the vias keep the platform's values, which OpenRCX itself uses (17.2 ohm a
-cut on V1 to V3, 11.8 ohm on V4 and V5, 8.2 ohm on V6, no via
-capacitance). Read as described below, R2's values are 9 to 25% light in
-capacitance on M2 to M6 and 4.9% light in resistance on M2, so the target
-is not met. The values read on R6 meet it on R6 and R7 but are not in the
-flow yet, because global routing does not yet close with them (Closure
-runs below).
+values read on OpenRCX's network of run R6 (flow/layer_rc.tcl, since
+commit 25149d4). M1 and the vias keep the platform's values, which OpenRCX
+itself uses (17.2 ohm a cut on V1 to V3, 11.8 ohm on V4 and V5, 8.2 ohm on
+V6, no via capacitance). Read as described below, they are within 1.2% of
+the extraction on every signal layer of closure run R9, so the target is
+met. The values fitted on R2, which the flow carried before, were 9 to 25%
+light in capacitance on M2 to M6 and 4.9% light in resistance on M2
+(Closure runs below).
 
 ``make rc-correlation`` extracts the routed database and reads the RC
 network that OpenRCX leaves in it, resistor by resistor. OpenRCX merges wire
@@ -254,14 +254,14 @@ loss to +0.9 ps came from legalising the repairs' buffers, which moved
 cells by up to 20.8 um; a second setup and hold repair after that
 legalisation, which found three endpoints under the margin, closed global
 routing at +45.1 ps and +10.0 ps of hold at FF (run G10). The values, the
-pinned clock estimate and the second repair pass are not yet in the flow.
-G10's detailed route, made with them, reads within 1.2% of them on every
-signal layer from M2 to M7, so the check passes there, and endpoint slack
-after global routing reaches 87.18% within 25 ps. Finished without the
-repair stage, G10 signed off at +7.2 ps of setup at SS. The repair stage
-would add one slew buffer on that route and take its branch for added
-cells, which does not converge yet; that branch is what keeps the values
-out of the flow (run record Closure route of the frozen RTL).
+pinned clock estimate and the second repair pass are in the flow since
+commit 25149d4, with the repair stage's slew repair run only where a pin
+breaks its limit. Closure run R9, built with them from an empty build,
+reads within 1.2% of them on every signal layer from M2 to M7 on its
+detailed route, so the check passes, and endpoint slack after global
+routing reaches 87.18% within 25 ps. The repair stage changed nothing on
+R9's route, and R9 signed off at +7.2 ps of setup at SS and +5.2 ps of
+hold at FF (run record Closure route of the frozen RTL).
 
 Checks
 ------

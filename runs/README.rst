@@ -632,10 +632,24 @@ timed on OpenRCX's extraction at each corner by the sign-off run.
      - 5 router markers after the route, 0 after the repair stage; SIGNOFF PASS
      - 13,484
      - closure_route.rst
+   * - R9
+     - 0c63dc8, flow 25149d4 (checked out at fdd9e1e), one make signoff from a fresh clone and an empty build, 8 threads
+     - synthesis to sign-off
+     - +7.2
+     - 0
+     - met (+5.2 at FF)
+     - 0 (M6 over the macros at most 85.9%)
+     - 0 router markers after 8 iterations, repair stage changed nothing; 0 deck markers; SIGNOFF PASS, RC correlation passes, endpoint slack 87.18%
+     - 13,522
+     - closure_route.rst, signoff_r9_summary.txt
 
-Run R8 is the closure run of record: one make signoff from a fresh clone
-and an empty build, signed off with SIGNOFF PASS and every figure equal to
-R6's (closure_route.rst). Run G10 closed global routing with the layer
+Run R9 is the closure run of record: one make signoff from a fresh clone
+and an empty build with the layer values read on R6 in the flow, signed
+off with SIGNOFF PASS, RC correlation passing within 1.2% on every signal
+layer, and every figure equal to scratch run G10's; its figures are in
+signoff.csv (``signoff run --record`` on R9's build). Run R8, the previous
+closure run with the values fitted on R2, signed off with every figure
+equal to R6's (closure_route.rst). Run G10 closed global routing with the layer
 values read on R6 once a second repair followed the legalisation; routed,
 it passes RC correlation and, finished without the repair stage, signs
 off with SIGNOFF PASS. Run R6, one make route and one make signoff from an empty
@@ -658,6 +672,7 @@ place_*.txt are excerpts of run P7, cts_*.txt
 are excerpts of run C3, and groute_congestion.txt of run G3. route.png is
 the layout of run R6 (halved by scripts/png_shrink.py), place.png that of
 P11, signoff_r3_summary.txt the verdict lines of R3's sign-off runs and
-signoff_r5_summary.txt and signoff_r6_summary.txt those of R5's and R6's.
+signoff_r5_summary.txt, signoff_r6_summary.txt, signoff_r8_summary.txt and
+signoff_r9_summary.txt those of R5's, R6's, R8's and R9's.
 signoff_summary.txt and route_worst_path.txt are excerpts of R2's sign-off
 run.

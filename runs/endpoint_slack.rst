@@ -121,3 +121,15 @@ figure (92.0%, pin and via correction) and its cause. The flow instead
 repairs setup at global route with a 100 ps margin, the 99th percentile of
 the error at the critical endpoints with the fitted layer values. Every
 value was fitted and judged on R2 alone, and at SS only.
+
+Later figures. With the layer values read on R6 in the flow (commit
+25149d4), closure run R9 has 87.18% of its 11,469 endpoints within 25 ps
+(registers 87.4%, macro inputs 85.9%, outputs 96.6%; median difference
+-5.2 ps on registers and -10.7 ps on macro inputs, the estimate
+pessimistic). The ten worst differences, 48 to 55 ps, are register inputs
+in the selector and the configuration block, with about 50 ps less slack
+at global route than extracted, so the estimate errs to the safe side
+there. Global
+routing now repairs setup to a 45 ps margin, read at the 99th percentile
+of the critical endpoints with those values (Timing margins). The target
+stays open.

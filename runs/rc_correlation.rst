@@ -271,3 +271,9 @@ They were not put into flow/layer_rc.tcl at once, because the next run also
 changed the power grid over the macros, which moves the M6 and M7 neighbours
 again. They went in with that grid for the closure run (run record Closure
 route of the frozen RTL).
+
+Since commit 25149d4 the flow carries the values read segment by segment on
+OpenRCX's network of run R6 (runs G10 and R9 in the run record Closure
+route of the frozen RTL). On closure run R9, ``make rc-correlation``
+passes: resistance within 0.1% and capacitance within 0.7% on M2 to M6,
+capacitance 1.2% light on M7.

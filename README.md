@@ -21,64 +21,62 @@ banks, and the grey shade is the cell density. The routed picture of run R6
 
 Release 1.0 was declared on run R6 (RTL 0c63dc8, flow at commit 11d87ff):
 its build passed `signoff run signoff/gneiss_ctx.toml --release` with
-SIGNOFF PASS, and its figures are recorded in runs/signoff.csv by `signoff
-run --record`. Run R8 rebuilt it with the current flow (commit 745fafb) as
-one `make signoff` from a fresh clone with `build/` linked to an empty
-folder, and signed off with SIGNOFF PASS (29 checks passed, the lock
-check among them). Every figure that the record holds came out equal to
-R6's (runs/signoff_r8_summary.txt), so runs/signoff.csv stands for R8 as
-well; `--release` and `--record` were not run again on R8. Two of the
-project's own checks, RC correlation and endpoint slack after global
-routing, fail and stay open (Status); they are not part of the sign-off
-verdict. The register-file figures (timing, power, IR drop) are estimates,
-because the macros have typical timing views only and no layout
-(Integration notes, Known limits).
+SIGNOFF PASS. Run R9 rebuilt it with the current flow (commit 25149d4,
+checked out at fdd9e1e) as one `make signoff` from a fresh clone with
+`build/` linked to an empty folder, and signed off with SIGNOFF PASS (29
+checks passed, the lock check among them); its figures are recorded in
+runs/signoff.csv by `signoff run --record` on the same build (R9's
+record run). `--release` was not run again on R9. One of the project's
+own checks, endpoint slack after global routing, fails and stays open
+(Status); it is not part of the sign-off verdict. The register-file
+figures (timing, power, IR drop) are estimates, because the macros have
+typical timing views only and no layout (Integration notes, Known
+limits).
 
 ## Targets and results
 
-Figures come from run R8: the frozen RTL (commit 0c63dc8) with the flow at
-commit 745fafb, built by one `make signoff THREADS=8` from a fresh clone
-with `build/` linked to an empty folder. It ran synthesis, floorplan, scan,
-power grid, placement, clock tree, global and detailed routing, the
-post-route repair stage, the finished layout, GDS, the hand-off views, one
-full `signoff run` and the project's own checks in 3 h 12 min (detailed route 1 h 41 min). The detailed
-route stopped at iteration 30 with five router markers at bank 2's second
-macro, and the repair stage rerouted the seven nets of those markers among
-4,825 neighbours, with the rest of the wiring held, to 0 violations
-(runs/closure_route.rst). Every figure below equals the one that run R6
-gave (R6 was `make route` and `make signoff` at two commits in one clone).
-R8 ran on a newly provisioned machine, and its databases differ from R6's
-by checksum from the clock tree on (not traced), while cell counts,
-repairs, router markers, slacks and extracted layer values are equal.
-Since 745fafb the flow has changed only in the repair stage's branch for
-added or moved cells, which R8 did not take.
+Figures come from run R9: the frozen RTL (commit 0c63dc8) with the flow at
+commit 25149d4 (checked out at fdd9e1e, which adds records only), built by
+one `make signoff THREADS=8` from a fresh clone with `build/` linked to an
+empty folder. It ran synthesis, floorplan, scan, power grid, placement,
+clock tree, global and detailed routing, the post-route repair stage, the
+finished layout, GDS, the hand-off views, one full `signoff run` and the
+project's own checks in 4 h 33 min (detailed route 2 h 7 min). The flow
+carries the layer values read on R6's extracted network, so placement and
+global routing time the wires as OpenRCX extracts them (RC correlation
+passes within 1.2% on every signal layer). Global routing closed at its
+45 ps setup margin with a second repair after legalisation, the detailed
+route converged to 0 markers in 8 iterations, and the repair stage found
+no pin over its slew or capacitance limit and no setup or hold miss, so
+it changed nothing (runs/closure_route.rst). Every figure of R9's sign-off equals
+that of scratch run G10 (runs/signoff_g10_summary.txt).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 900 MHz (1111 ps) at SS | setup WNS +22.3 ps at SS, +252.7 ps at TT, +329.4 ps at FF | sign-off, R8 |
-| Hold | met at every corner | +3.0 ps at FF, +13.8 ps at TT, +25.3 ps at SS | sign-off, R8 |
-| Select loop | one cycle | one-cycle design | sign-off, R8 |
+| Core clock | 900 MHz (1111 ps) at SS | setup WNS +7.2 ps at SS, +247.0 ps at TT, +321.8 ps at FF | sign-off, R9 |
+| Hold | met at every corner | +5.2 ps at FF, +12.3 ps at TT, +20.5 ps at SS | sign-off, R9 |
+| Select loop | one cycle | one-cycle design | sign-off, R9 |
 | Selections per 1000 cycles, sustained | at least 1000 | 1000 | bench run `test=workload` |
 | Load return to operands, uncontended | at most 6 cycles | 6 | bench run `test=latency` |
 | Coverage | 90% of lines and branches | 100% (370 lines, 187 branches) | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors proved unobservable at the ports | sign-off, `make mutant-proofs` |
-| Gate-level simulation | bench on both netlists | 24 of 24 runs pass | sign-off, R8 |
-| Equivalence | final netlist against synthesis and RTL | proved, scan held off | sign-off, R8 |
-| Contexts | 64 planned, set nearest 50,000 cells | 64 (56,904 cells after synthesis, 62,952 placed) | sign-off |
+| Gate-level simulation | bench on both netlists | 24 of 24 runs pass | sign-off, R9 |
+| Equivalence | final netlist against synthesis and RTL | proved, scan held off | sign-off, R9 |
+| Contexts | 64 planned, set nearest 50,000 cells | 64 (56,904 cells after synthesis, 63,321 placed) | sign-off, R9 |
 | Die | 3:2 at 53% starting utilization, at most 26,366 um2 | 198.9 x 132.6 um (26,366 um2), 52.9% at floorplan | floorplan, sign-off goal |
-| Keep-out | square of 8% of the die | 45.9 x 45.9 um, centred at 45.0% and 60.1% | layout check, R8 |
-| Clock tree | clk to every register, gate and macro pin | registers 275 to 300 ps, macros 285 to 297 ps (SS, late, C7); skew 48.5 ps and port skew 26.3 ps at SS | C7, sign-off R8 |
-| SLVT share | at most 35% of instances | 6.5% of the cells of the final layout (4,087 of 62,952) | `make vt-share`, R8 |
-| Signal layers | M1 to M7 | held in every stage and on the final layout | layout check, R8 |
-| Global-route overflow | none before detailed routing | 0 on every layer; M6 over the macros at most 91.5% of the free tracks | G7 |
-| Routing | no violation | 0 (5 router markers after the route's 30 iterations, cleared by the repair stage) | sign-off, R8 |
-| DRC and LVS | clean | 0 deck markers (258 rules, 56 of 280 windows); LVS clean (no short, no open) | sign-off, R8 |
-| Static IR drop | at most 3% per rail | 2.40% on VDD, 2.69% on VSS | sign-off, R8 |
-| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer on every port | 0 pins over at every corner (worst 277 ps of 320 at SS); capacitance met; every port buffered | sign-off, R8 |
-| Power | | 129.1 mW on the workload at the typical corner | sign-off, R8 |
-| RC correlation | within 5% per layer | the flow's values against the extracted network: capacitance 25.1% light on M2, 9.2% on M3, 11.5% on M4, 10.7% on M5, 8.6% on M6, 0.5% on M7; resistance within 5% (M2 4.9% light) | `make rc-correlation`, R8 |
-| Endpoint slack after global routing | 95% within 25 ps | 68.4% (best attempt on R2: 92.0%) | `make endpoint-slack`, R8 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed, the lock check among them); R6 also passed `--release` | sign-off, R8 |
+| Keep-out | square of 8% of the die | 45.9 x 45.9 um, centred at 45.0% and 60.1% | layout check, R9 |
+| Clock tree | clk to every register, gate and macro pin | mean latency 259.5 ps at SS; register skew 82.1 ps and port skew 42.2 ps (limit 55.6 ps) at SS | sign-off R9 |
+| SLVT share | at most 35% of instances | 6.4% of the cells of the final layout (4,083 of 63,321) | `make vt-share`, R9 |
+| Signal layers | M1 to M7 | held in every stage and on the final layout | layout check, R9 |
+| Global-route overflow | none before detailed routing | 0 on every layer; M6 over the macros at most 85.9% of the free tracks (bank 5's first macro) | global route, R9 |
+| Routing | no violation | 0 (the route converged in 8 iterations; the repair stage changed nothing) | sign-off, R9 |
+| DRC and LVS | clean | 0 deck markers (258 rules); LVS clean (no short, no open) | sign-off, R9 |
+| Static IR drop | at most 3% per rail | 2.40% on VDD, 2.69% on VSS | sign-off, R9 |
+| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer on every port | 0 pins over at every corner (worst 310.8 ps of 320 at SS); capacitance met; every port buffered | sign-off, R9 |
+| Power | | 129.2 mW on the workload at the typical corner | sign-off, R9 |
+| RC correlation | within 5% per layer | resistance and capacitance of M2 to M7 within 1.2% of the extracted network (M7 capacitance 1.2% light, the rest within 0.7%) | `make rc-correlation`, R9 |
+| Endpoint slack after global routing | 95% within 25 ps | 87.18% (best attempt on R2: 92.0%) | `make endpoint-slack`, R9 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed, the lock check among them); R6 also passed `--release` | sign-off, R9 |
 
 ## Status
 
@@ -89,72 +87,49 @@ Closed: the specification with its interface and ordering rules, two Murphi
 models of those rules, the full RTL at 64 contexts, a self-checking testbench
 with a reference model, constraints for the `func` and `shift` modes, the
 clock-domain crossings, and the flow from synthesis to GDS and the hand-off
-views. Run R8, one `make signoff` from a fresh clone and an empty build,
-is signed off, as R6 was: SIGNOFF PASS with every check passing (design, bench,
+views. Run R9, one `make signoff` from a fresh clone and an empty build,
+is signed off, as R6 and R8 were: SIGNOFF PASS with every check passing (design, bench,
 coverage, mutants, gate-level simulation, equivalence, structure,
 crossings, placement, macros, grid, routing, LVS, DRC, IR drop, power,
 electrical, setup and hold in both modes at every corner, corners,
 parasitics, clocks, SDC, constraints, exceptions, goals and the record).
-The four shorts of R5 at bank 2's second macro are gone: the post-route
-repair stage reroutes the nets of the route's leftover violations among
-their ordinary neighbours, with every other routed net held as fixed
-wiring, and the router cleared them in four iterations
-(runs/closure_route.rst). The power grid over the register files was
-rebuilt for M6 room and IR drop (runs/power_grid.rst), every data port has
-a buffer at its pin, and each stage's setup margin comes from a measured
-correlation (Timing margins). The hand-off views of R8 are built and
-checked by `make views check-views`, and the integration notes describe
-R6, whose figures R8 repeats. The project's own checks pass on R8's final layout: the layout check,
-the scan shift through all nine chains, the four-state reset simulation and
-the SLVT share. Both surviving mutants are shown not to reach a port of the
-block (runs/mutant_survivors.rst).
+The flow now carries the layer values read on OpenRCX's extracted network
+of R6 (flow/layer_rc.tcl), and RC correlation passes on R9 within 1.2% on
+every signal layer from M2 to M7. The power grid over the register files
+was rebuilt for M6 room and IR drop (runs/power_grid.rst), every data port
+has a buffer at its pin, and each stage's setup margin comes from a
+measured correlation (Timing margins). The hand-off views of R9 are built
+and checked by `make views check-views` (each view within 10 ps of the
+block's own timing); the integration notes still quote R6's figures and
+were not redone for R9. The
+project's own checks pass on R9's final layout: the layout check, the scan
+shift through all nine chains, the four-state reset simulation, the SLVT
+share and RC correlation. Both surviving mutants are shown not to reach a
+port of the block (runs/mutant_survivors.rst).
 
-Open (RC correlation and endpoint slack stand in signoff/pending with their figures):
+Open (endpoint slack stands in signoff/pending with its figure):
 
-- RC correlation: read segment by segment from OpenRCX's network on R8
-  (and R6), the layer values that the flow carries, fitted on R2, are
-  25.1% light in capacitance on M2, 9.2% on M3, 11.5% on M4, 10.7% on M5
-  and 8.6% on M6. Third attempt: the values read on R6 pass on R6 and on
-  route R7 (M7 3.1% off, the rest within 0.6%). With them in a scratch
-  run from R8's placement, global routing closed at +45.1 ps against the
-  45 ps margin that the correlation asks, once a second setup and hold
-  repair followed the legalisation of the first (run G10). G10's route (8
-  iterations, 0 markers) passes RC correlation, every signal layer within
-  1.2%, and its finished layout, made without the repair stage, signed
-  off with SIGNOFF PASS in a scratch tree (+7.2 ps setup at SS, +5.2 ps
-  hold at FF; runs/signoff_g10_summary.txt). The values are not yet in
-  the flow: on that route the repair stage adds one slew buffer and takes
-  its branch for added cells, which does not converge yet (next item).
-  Earlier attempts: R3's values (runs C8 and G8) and
-  R6's dominant-layer fit (route R7, M5 15.6% heavy) (Timing margins,
-  runs/closure_route.rst).
-- Endpoint slack after global routing, 68.4% within 25 ps against 95% on
-  R8 (as on R6); 87.18% on G10, global route and route both with the
-  values read on R6 (84.6% on R6's global route timed with them, 76.5% on
-  R7). Three attempts on R2 reached at best 92.0%; the rest is
+- Endpoint slack after global routing, 87.18% within 25 ps against 95% on
+  R9 (as on scratch run G10; 68.4% on R8 with the values fitted on R2,
+  76.5% on R7). Three attempts on R2 reached at best 92.0%; the rest is
   pin, via and coupling capacitance that the global-route estimate cannot
   carry (runs/endpoint_slack.rst).
-- Detailed routing starts with M6 over one macro at 91.5% of its free
-  tracks, above the 80% that the plan asked. Holding it at 80% cost 188 ps of
-  setup at global route (run G6). The route stage itself still ends with
-  five violations after 30 iterations, which the repair stage clears.
+- Detailed routing starts with M6 over two macros above the 80% of their
+  free tracks that the plan asked (85.9% over bank 5's first macro, 85.0%
+  over bank 2's second, R9's global route). Holding it at 80% cost 188 ps
+  of setup at global route (run G6). The route converged to 0 markers
+  regardless.
+- Register clock skew rose from 48.5 ps on R8 to 82.1 ps on R9 (and on
+  G10): two clock nets to bank 2's buffer registers are routed with about
+  twice R8's M5 length, which was not traced further. Port skew, which
+  sign-off limits, is 42.2 ps against 55.6 ps, and setup and hold are met.
 - The repair stage's branch for cells that its timing repair adds or moves
-  does not converge yet. Its access points are now made with every wire
-  detached, and it routes in a second OpenROAD session, since the router
-  keeps the design that pin_access read. On R7 (four hold buffers added)
-  that second session stayed at 231 router markers, 115 of them clock-tree
-  nets against the supply rails on M2; with the clock nets held (run E16)
-  44 end-of-line markers at the line ends of held wiring remained, and 22
-  with neighbours taken within 6 um (run E17). The stage now hands the nets of
-  the markers that a routing session leaves to a further session (up to
-  four rounds). On G10's route round 1 left 27 markers, round 2 11, and
-  round 3 stood at 48 when it was stopped;
-  each round starts the next from inside its own session and keeps its
-  memory while it waits, so the kernel killed round 1's session during
-  round 2 and the stage reported an error. The rounds have to be run one
-  after another from outside the sessions (runs/closure_route.rst). Without added cells, as on R6
-  and R8, the stage is the one that signed off (run E15: R6's repaired
-  database bit for bit).
+  was last run with OpenROAD when its rounds still nested their sessions
+  (G10: 27, then 11, then 48 markers, stopped). The rounds now run one
+  after another from flow/eco.mk; that make rule was tested with a
+  stand-in for OpenROAD only, and R9 did not take the branch, so whether
+  it converges is still open (runs/closure_route.rst).
+- The picture runs/route.png is R6's routed layout; R9's was not drawn.
 - The configuration answer is proved correct only while `clk` makes at
   least four edges in every `ring_clk` period; below that the ring node can
   answer a PC read with a stale response (runs/mutant_survivors.rst).
@@ -187,7 +162,8 @@ and tcllib, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. Make
 
 The test command is `make ci`. Every OpenROAD stage runs on 8 threads, so
 results repeat exactly on one machine; on another machine run R8 gave the
-same figures as R6 with databases that differ by checksum.
+same figures as R6 with databases that differ by checksum, and R9 gave
+the figures of scratch run G10 on a third.
 
 ## Layout of the repository
 
