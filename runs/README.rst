@@ -670,7 +670,7 @@ routing, DRC, LVS, setup, hold at FF, slew, port buffers and IR drop
 Synthesis sizes are in synthesis_sizes.csv and sizing.rst. The files
 place_*.txt are excerpts of run P7, cts_*.txt
 are excerpts of run C3, and groute_congestion.txt of run G3. route.png is
-the layout of run R6 (halved by scripts/png_shrink.py), place.png that of
+the routed layout of run R9 (drawn by flow/finish.tcl, halved by scripts/png_shrink.py), place.png that of
 P11, signoff_r3_summary.txt the verdict lines of R3's sign-off runs and
 signoff_r5_summary.txt, signoff_r6_summary.txt, signoff_r8_summary.txt and
 signoff_r9_summary.txt those of R5's, R6's, R8's and R9's.

@@ -14,7 +14,7 @@ The picture is the placed design of run P11 (supply nets hidden). The
 keep-out square for the chip's monitor sits left of centre, the bank pairs
 stand against the north edge on both sides of it with their channels
 between the macros, the park-store macro is the short one among the east
-banks, and the grey shade is the cell density. The routed picture of run R6
+banks, and the grey shade is the cell density. The routed picture of run R9
 (halved) is runs/route.png.
 
 ## Release 1.0
@@ -129,7 +129,6 @@ Open (endpoint slack stands in signoff/pending with its figure):
   after another from flow/eco.mk; that make rule was tested with a
   stand-in for OpenROAD only, and R9 did not take the branch, so whether
   it converges is still open (runs/closure_route.rst).
-- The picture runs/route.png is R6's routed layout; R9's was not drawn.
 - The configuration answer is proved correct only while `clk` makes at
   least four edges in every `ring_clk` period; below that the ring node can
   answer a PC read with a stale response (runs/mutant_survivors.rst).
