@@ -25,8 +25,9 @@ SIGNOFF PASS. Run R9 rebuilt it with the current flow (commit 25149d4,
 checked out at fdd9e1e) as one `make signoff` from a fresh clone with
 `build/` linked to an empty folder, and signed off with SIGNOFF PASS (29
 checks passed, the lock check among them); its figures are recorded in
-runs/signoff.csv by `signoff run --record` on the same build (R9's
-record run). `--release` was not run again on R9. One of the project's
+runs/signoff.csv by `signoff run --record` on the same build, and
+`signoff run --release` on that build, with those figures committed
+(05f3998), gave SIGNOFF PASS (29 checks passed). One of the project's
 own checks, endpoint slack after global routing, fails and stays open
 (Status); it is not part of the sign-off verdict. The register-file
 figures (timing, power, IR drop) are estimates, because the macros have
@@ -42,14 +43,16 @@ empty folder. It ran synthesis, floorplan, scan, power grid, placement,
 clock tree, global and detailed routing, the post-route repair stage, the
 finished layout, GDS, the hand-off views, one full `signoff run` and the
 project's own checks in 4 h 33 min (detailed route 2 h 7 min). The flow
-carries the layer values read on R6's extracted network, so placement and
-global routing time the wires as OpenRCX extracts them (RC correlation
-passes within 1.2% on every signal layer). Global routing closed at its
+carries the layer values read on R6's extracted network, so global
+routing times its guides with the resistance and capacitance per um that
+OpenRCX extracts (RC correlation passes within 1.2% on every signal
+layer). Global routing closed at its
 45 ps setup margin with a second repair after legalisation, the detailed
 route converged to 0 markers in 8 iterations, and the repair stage found
 no pin over its slew or capacitance limit and no setup or hold miss, so
-it changed nothing (runs/closure_route.rst). Every figure of R9's sign-off equals
-that of scratch run G10 (runs/signoff_g10_summary.txt).
+it changed nothing (runs/closure_route.rst). Every figure that the
+sign-off summary of scratch run G10 lists came out the same on R9
+(runs/signoff_g10_summary.txt).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -76,7 +79,7 @@ that of scratch run G10 (runs/signoff_g10_summary.txt).
 | Power | | 129.2 mW on the workload at the typical corner | sign-off, R9 |
 | RC correlation | within 5% per layer | resistance and capacitance of M2 to M7 within 1.2% of the extracted network (M7 capacitance 1.2% light, the rest within 0.7%) | `make rc-correlation`, R9 |
 | Endpoint slack after global routing | 95% within 25 ps | 87.18% (best attempt on R2: 92.0%) | `make endpoint-slack`, R9 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed, the lock check among them); R6 also passed `--release` | sign-off, R9 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed, the lock check among them), and with `--release` at 05f3998 | sign-off, R9 |
 
 ## Status
 
