@@ -95,13 +95,7 @@ $(BUILD_DIR)/stamps/cts: flow/cts.tcl $(BUILD_DIR)/5_place.odb $(TECH) $(RC) $(S
 $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/stamps/cts
 	$(OPENROAD) -log $(BUILD_DIR)/logs/6_cts.log flow/cts.tcl
 
-$(BUILD_DIR)/stamps/groute_initial: flow/groute_initial.tcl flow/groute_adjust.tcl $(BUILD_DIR)/6_cts.odb $(TECH) $(RC) $(SDC) FORCE
-	$(call stamp)
-
-$(BUILD_DIR)/7_groute_initial.odb: $(BUILD_DIR)/stamps/groute_initial
-	$(OPENROAD) -log $(BUILD_DIR)/logs/7_groute_initial.log flow/groute_initial.tcl
-
-$(BUILD_DIR)/stamps/groute: flow/groute.tcl flow/groute_adjust.tcl $(BUILD_DIR)/7_groute_initial.odb $(TECH) $(RC) $(SDC) FORCE
+$(BUILD_DIR)/stamps/groute: flow/groute.tcl $(BUILD_DIR)/6_cts.odb $(TECH) $(RC) $(SDC) FORCE
 	$(call stamp)
 
 $(BUILD_DIR)/7_groute.odb: $(BUILD_DIR)/stamps/groute

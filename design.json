@@ -62,6 +62,7 @@
       "+test=snoop",
       "+test=core_reset",
       "+test=ring",
+      "+test=ring_reset",
       "+test=arbiter",
       "+test=backpressure",
       "+test=contention +seed=2",

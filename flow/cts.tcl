@@ -39,12 +39,7 @@ foreach iterm $macro_clock_pins {
 }
 
 # clock tree
-# The platform's clock wire estimate is nearly three times the resistance of M5, where the trunks run.
-# The estimate is the M5 value fitted on run R2, written out rather than read from the M5 layer
-# values, which are now the ones read on run R6: built with the M5 value read on R6, the tree's
-# register spread grew from 25.2 to 31.6 ps (run G9), and with this value it stayed at 24.9 ps
-# (run G9c), as on R6 (Timing margins, third attempt).
-set_wire_rc -clock -resistance 1.90056E-02 -capacitance 1.59838E-01
+# The clock wire estimate is set with the others (flow/layer_rc.tcl).
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
 
 # macros at the leaf level

@@ -68,11 +68,13 @@ module ctx_config #(
   wire dropped = aborted || !request_seen;
   wire finish = ((accepted && !park_access) || park_finish) && !dropped;
 
-  // A request still high after a core reset may be one that the core had
-  // already carried out, and the node may have missed a short reset. It is
-  // answered with an error 64 cycles after the reset, when the node has seen
-  // any acknowledge from before it, so the response registers never change
-  // under an acknowledge that the node is still sampling.
+  // The core arms only on a low request sampled after its reset ended, which
+  // reaches request_seen in the third cycle. A request still high then may be
+  // one that the core had already carried out, or one that the node raised
+  // while the core was in reset. It is answered with an error 64 cycles after
+  // the reset, when the node has seen any acknowledge from before it, so the
+  // response registers never change under an acknowledge that the node is
+  // still sampling.
   always @(posedge clk) begin
     if (reset) begin
       accepted <= 1'b0;
@@ -81,7 +83,7 @@ module ctx_config #(
       armed <= 1'b0;
       stale_count <= 6'd0;
     end else begin
-      if (!request_seen)
+      if (!request_seen && |stale_count[5:1])
         armed <= 1'b1;
       if (!(&stale_count))
         stale_count <= stale_count + 6'd1;

@@ -85,7 +85,6 @@ module ctx_ring_node #(
   wire refuse = for_node && !node_idle;
   wire insert = !frame_valid && answer_pending;
   wire answered = request && acknowledge_seen;
-  wire abandoned = request && !acknowledge_seen && core_in_reset;
 
   always @(posedge ring_clk) begin
     if (reset) begin
@@ -94,10 +93,10 @@ module ctx_ring_node #(
     end else begin
       if (take)
         request <= 1'b1;
-      else if (answered || abandoned)
+      else if (answered)
         request <= 1'b0;
 
-      if (answered || abandoned)
+      if (answered)
         answer_pending <= 1'b1;
       else if (insert)
         answer_pending <= 1'b0;
@@ -113,14 +112,13 @@ module ctx_ring_node #(
     end
   end
 
-  // the core's response registers cross under the synchronized acknowledge
+  // The core's response registers cross under the synchronized acknowledge.
+  // A request that meets a core reset is left to the core, which answers it
+  // after the reset, because the reset copy here lags the core by two edges.
   always @(posedge ring_clk) begin
     if (answered) begin
       answer_data <= response_data;
       answer_error <= response_error;
-    end else if (abandoned) begin
-      answer_data <= 32'd0;
-      answer_error <= 1'b1;
     end
   end
 

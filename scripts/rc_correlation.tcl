@@ -622,6 +622,9 @@ foreach kind $kinds {
     set ground [expr {([value single_ground $index] + [value mixed_ground $index]) / $length}]
     set coupling [expr {([value single_coupling $index] + [value mixed_coupling $index]) / $length}]
     set total [expr {$ground + $coupling}]
+    if {$in_range} {
+      set reading($kind,$layer) [list $length $r $total]
+    }
     set single_c -
     if {$single > 0} {
       set single_c [format %.4f [expr {([value single_ground $index] + [value single_coupling $index]) / $single}]]
@@ -650,6 +653,85 @@ foreach layer $routing_layers {
 }
 if {[llength $length_off]} {
   lappend failures "segment length differs from the routed length by more than [expr {100 * $length_tolerance}]%: [join $length_off {, }]"
+}
+
+# direction table
+# Placement and the clock tree apply one value per direction to a net's Steiner length, so each is
+# judged against the length-weighted mean of the signal layers that run in that direction.
+set scale_r [expr {1e-6}]
+set scale_c [expr {1e9}]
+set in_force [list [expr {[est::wire_signal_resistance $scene] * $scale_r}] [expr {[est::wire_signal_capacitance $scene] * $scale_c}]]
+set declared {}
+if {[info exists signal_wire_rc] && [info exists clock_wire_rc]} {
+  foreach direction {h v} {
+    set wire_estimate(signal,$direction) [list [expr {[dict get $signal_wire_rc ${direction}_resistance] * 1e3}] [dict get $signal_wire_rc ${direction}_capacitance]]
+    set wire_estimate(clock,$direction) [list [expr {[dict get $clock_wire_rc resistance] * 1e3}] [dict get $clock_wire_rc capacitance]]
+  }
+  set declared [list [expr {([lindex $wire_estimate(signal,h) 0] + [lindex $wire_estimate(signal,v) 0]) / 2}] \
+    [expr {([lindex $wire_estimate(signal,h) 1] + [lindex $wire_estimate(signal,v) 1]) / 2}]]
+  set clock_in_force [list [expr {[est::wire_clk_resistance $scene] * $scale_r}] [expr {[est::wire_clk_capacitance $scene] * $scale_c}]]
+  foreach value $in_force reference $declared {
+    if {abs($value - $reference) > 1e-3 * $reference} {
+      lappend failures "the signal wire estimate in force ([join $in_force /]) is not the mean of signal_wire_rc ([join $declared /])"
+      break
+    }
+  }
+  foreach value $clock_in_force reference $wire_estimate(clock,h) {
+    if {abs($value - $reference) > 1e-3 * $reference} {
+      lappend failures "the clock wire estimate in force ([join $clock_in_force /]) is not clock_wire_rc"
+      break
+    }
+  }
+} else {
+  lappend failures "$layer_rc sets no signal_wire_rc and clock_wire_rc"
+}
+lappend lines ""
+lappend lines "kind    direction   layers    length_um  ohm_um  total_ff_um  est_ohm_um  est_ff_um  r_ratio  c_ratio"
+set off_directions {}
+set judged_directions {}
+foreach kind $kinds {
+  foreach direction {h v} {
+    set names {}
+    set length 0.0
+    set r_sum 0.0
+    set c_sum 0.0
+    foreach layer $routing_layers {
+      set wanted [expr {$direction eq "h" ? "HORIZONTAL" : "VERTICAL"}]
+      if {[[$tech findLayer $layer] getDirection] ne $wanted || ![info exists reading($kind,$layer)]} {
+        continue
+      }
+      lassign $reading($kind,$layer) layer_length layer_r layer_c
+      lappend names $layer
+      set length [expr {$length + $layer_length}]
+      set r_sum [expr {$r_sum + $layer_length * $layer_r}]
+      set c_sum [expr {$c_sum + $layer_length * $layer_c}]
+    }
+    if {$length <= 0} {
+      if {$kind eq "signal"} {
+        lappend failures "no signal wiring in direction $direction"
+      }
+      continue
+    }
+    if {![info exists wire_estimate($kind,$direction)]} {
+      continue
+    }
+    set r [expr {$r_sum / $length}]
+    set c [expr {$c_sum / $length}]
+    lassign $wire_estimate($kind,$direction) estimate_r_um estimate_c_um
+    set r_ratio [expr {$estimate_r_um / $r}]
+    set c_ratio [expr {$estimate_c_um / $c}]
+    foreach {quantity ratio} [list resistance $r_ratio capacitance $c_ratio] {
+      if {abs($ratio - 1.0) > $tolerance} {
+        lappend off_directions [format "%s %s %s %.3f" $kind [dict get {h horizontal v vertical} $direction] $quantity $ratio]
+      }
+    }
+    lappend judged_directions "$kind $direction"
+    lappend lines [format "%-7s %-10s %-9s %10.1f %7.2f %12.4f %11.2f %10.4f %8.3f %8.3f" $kind \
+      [dict get {h horizontal v vertical} $direction] [join $names ,] $length $r $c $estimate_r_um $estimate_c_um $r_ratio $c_ratio]
+  }
+}
+if {[llength $judged_directions] != 4 && [info exists wire_estimate(signal,h)]} {
+  lappend failures "the wire estimates were judged on [llength $judged_directions] of 4 kinds and directions ([join $judged_directions {, }])"
 }
 
 # via table
@@ -706,8 +788,8 @@ if {$checked} {
 lappend lines [format "seconds: extraction %d, network walk %d, total %d" [expr {$extracted - $start}] [expr {$walked - $extracted}] [expr {[clock seconds] - $start}]]
 
 # verdict
-# Signal wiring is judged layer by layer. Clock nets are listed only: they carry the clock tree's
-# non-default rule, for which the estimate has no values of its own.
+# Signal wiring is judged layer by layer and clock wiring by direction only, because it carries the
+# clock tree's non-default rule, for which global routing has no layer values of its own.
 lappend lines ""
 if {[llength $failures]} {
   foreach failure $failures {
@@ -718,9 +800,15 @@ if {[llength $off_layers]} {
   lappend failures "off"
   lappend lines [format "FAIL rc_correlation: estimate over extracted off by more than %.0f%% on %s" [expr {100 * $tolerance}] [join $off_layers {, }]]
 }
+if {[llength $off_directions]} {
+  lappend failures "off directions"
+  lappend lines [format "FAIL rc_correlation: placement and clock-tree estimate over extracted off by more than %.0f%% on %s" \
+    [expr {100 * $tolerance}] [join $off_directions {, }]]
+}
 if {![llength $failures]} {
-  lappend lines [format "PASS rc_correlation: resistance and capacitance of %s within %.0f%%, net totals within %.1f%% of the SPEF,\
-    layer lengths within %.0f%% of the route" [join $judged {, }] [expr {100 * $tolerance}] [expr {100 * $net_tolerance}] [expr {100 * $length_tolerance}]]
+  lappend lines [format "PASS rc_correlation: resistance and capacitance of %s within %.0f%%, placement and clock-tree estimates within\
+    %.0f%% in both directions, net totals within %.1f%% of the SPEF, layer lengths within %.0f%% of the route" [join $judged {, }] \
+    [expr {100 * $tolerance}] [expr {100 * $tolerance}] [expr {100 * $net_tolerance}] [expr {100 * $length_tolerance}]]
 }
 
 set channel [open $table w]
