@@ -834,6 +834,9 @@ must observe the following rules:
   clock (1111 ps for ``rst_n``, 10 ns for ``ring_rst_n``, 10 ns for both in
   the shift mode), counted without clock latency, and has no hold
   requirement.
+- At power-up the ring domain must be reset before ``ring_clk`` runs while
+  the core is out of reset, because a ring node that has never been reset
+  can pass a request to the core.
 - ``scan_en`` and ``test_mode`` must be held at 0 in functional use. With
   ``test_mode`` at 1 the synchronizers are bypassed and the reset pins drive
   the resets directly.

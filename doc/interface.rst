@@ -29,7 +29,8 @@ Parameters
 
 ``CW`` is clog2(``CONTEXTS``): 6 bits at 56 and 64 contexts, 7 bits at 72
 and 80. Contexts are grouped eight to a bank by number (bank = context / 8).
-A context number at or above ``CONTEXTS`` is out of range.
+A context number at or above ``CONTEXTS`` is out of range. Writebacks and
+events that name one are ignored.
 
 Ports
 -----
@@ -319,16 +320,16 @@ channel. A selection made in cycle c is offered from cycle c+1. The offer,
 including ``pipe_issue_pc``, stays unchanged while ``pipe_issue_valid`` is
 high and ``pipe_issue_ready`` is low. While the pipeline holds
 ``pipe_issue_ready`` high and some context is eligible, exactly one context
-is issued in every cycle. When ready falls, at most one more selection is
-made and held behind the offer, and selection resumes once both are taken.
+is issued in every cycle. When ready falls, one more selection is made as
+soon as a context is eligible and held behind the offer, and selection resumes once both are taken.
 
 ``pipe_issue_resume`` is 1 on the first issue of a context after its resume
 flag was set, and that issue carries the resume PC from the park store. The
 flag is set by every LOAD, MISS, WAIT and STOP, whether or not the event parks
 the context, and by the ring enabling a context.
 It is cleared when the context is selected. An event applied in the cycle of
-the selection leaves it set, and that offer carries the flag as it was before
-the event. On other issues the pipeline continues the context at its own PC.
+the selection leaves it set, and that offer carries the flag and the resume PC as
+they were before the event. On other issues the pipeline continues the context at its own PC.
 After the pipeline sends LOAD, MISS, WAIT or STOP for an instruction, it
 cancels every younger instruction of that context that it has already taken
 from the issue channel. A cancelled instruction sends no event, except CANCEL
@@ -412,7 +413,8 @@ A park (LOAD or MISS) is applied against the scoreboard as it stands at the
 end of cycle p+1, so a clear in cycle p+1 counts as returned. An entry freed
 by CANCEL wakes a context parked on it exactly as a return does, and can
 release a park that waits for a free entry. A MISS on a full scoreboard counts
-an allocation made in cycle p+1. A WAIT with no address armed parks the
+the allocation of a read accepted in cycle p, and not that of a read
+accepted in cycle p+1. A WAIT with no address armed parks the
 context until an ARM and a matching snoop. A park whose
 load has already returned leaves the context eligible, and its resume flag
 is still set, so the context restarts at the event's PC. Under the cancel rule of
@@ -428,7 +430,8 @@ Load returns
 The sender starts with no credits. The block grants eight credits as eight
 ``lret_credit`` pulses from the 32nd cycle after the core reset ends (the
 first cycle with ``pipe_read_ready`` high is cycle 0), and afterwards one
-credit for every return that leaves the return queue. The eight pulses fall
+credit for every return that leaves the return queue, in the cycle after
+it leaves. The eight pulses fall
 in cycles 32 to 39 unless a return leaves the queue in that window. Its
 credit then takes the cycle, and the remaining grants follow one cycle
 later. The sender shares ``rst_n`` but has its own synchronizer
@@ -464,8 +467,9 @@ until the next ARM. A waiting context becomes eligible three cycles after the
 snoop that triggers it is accepted (snoop in cycle s, eligible in s+3).
 
 A snoop accepted in cycle s triggers an ARM accepted in cycle a whenever
-s >= a and the addresses are equal. A snoop accepted before the ARM does not
-trigger it, unless it matched the address armed before. A WAIT accepted in
+s >= a and the addresses are equal. A snoop accepted in cycle a-1 or a whose
+address equals the address armed before also triggers it, and an earlier one
+does not. A WAIT accepted in
 cycle w does not park when the triggering snoop was accepted in cycle w-1 or
 earlier, and is woken by one accepted in cycle w or later. Wakeups can be
 spurious, never lost. Snoops are ignored while the core is in reset.
@@ -485,9 +489,10 @@ is made from the reloaded counts in the same cycle. A quota of 0 acts as 1.
 The state update of a selection is complete within the cycle, so the next
 cycle's choice sees it. After the core reset every count and pointer is 0.
 
-YIELD sets the pointer of the context's level to the next context number
-after it. A YIELD and a selection that move the same pointer in one cycle
-leave it where the YIELD puts it.
+YIELD sets the pointer of the level that the context has at the start of the
+cycle in which the YIELD is applied. The pointer moves to the next context
+number after the context. A YIELD and a selection that move the same pointer
+in one cycle leave it where the YIELD puts it.
 
 Collisions
 ----------
@@ -558,7 +563,7 @@ Writing enable from 0 to 1 sets the resume flag, so the context starts at
 of a later event, so software must not enable a context again until the
 pipeline has no instruction of it in flight. Writing enable to 0 disables the context, and its current issue
 and instructions in flight are the pipeline's to finish. After the core reset
-every context is disabled with priority 0 and quota 0. The park store is not
+every context is disabled with priority 0, quota 0 and no resume pending. The park store is not
 reset, so ``CTX_PC`` must be written before a context is first enabled.
 
 Register ring
@@ -573,8 +578,8 @@ later answers it with a response frame (same ``write``, ``node`` =
 first empty slot that follows. The node carries one request at a time and stays busy until the core's
 acknowledge has returned low. A request for ``NODE_ID`` that arrives while
 the node is busy, or while the core is in reset, is turned into a response
-with ``error`` set in its own slot, keeping its data. A read answered with
-``error`` carries zero data, and a write response echoes its data. A write
+with ``error`` set in its own slot, keeping its data. A read that the node has taken and
+answers with ``error`` carries zero data, and a write response echoes its data. A write
 to a read-only register is ignored and answered without ``error``.
 
 The request crosses to ``clk`` as a four-phase handshake. Address, data and
@@ -604,19 +609,34 @@ reset.
 
 A core reset clears the configuration, the scoreboard, the monitor, the
 return queue and the write buffers, and disables every context. The register
-file and the park store keep their contents. The load-return sender's credit
-count is reset by the same ``rst_n``, so no return can be lost to the reset,
-and the block grants eight credits 32 cycles after it. The ring node sees the core's
-reset through a synchronized copy of ``rst_n``. During a core reset it keeps
-passing frames and answers requests for ``NODE_ID`` with ``error``. A request
-that it has already handed over and seen acknowledged completes normally. A
-request not yet acknowledged is answered with ``error``, and a write then
-either took effect before the reset cleared it or did not take effect. After
-the core reset ends, the core takes no request until it has seen the request
-line low, so a request from before the reset is never replayed. A core reset
-shorter than two ring periods can pass unseen by the ring node, which then
-keeps its request high. The core therefore answers a request still pending
-64 cycles after its reset with ``error``, without carrying it out.
+file and the park store keep their contents, with every writeback accepted
+before the reset. A return still in the return queue or a write buffer can
+be lost. The load-return sender's credit count is reset by the same
+``rst_n``, so no credit is lost to the reset, and the block grants eight
+credits 32 cycles after it.
+
+The ring node sees the core's reset through a synchronized copy of ``rst_n``,
+which lags the core by up to two ring periods. While the copy shows the
+reset, the node keeps passing frames and answers requests for ``NODE_ID``
+with ``error`` in their own slot. A request that the node has already handed
+over waits for the core's answer, whatever the copy shows, and the core
+alone decides it:
+
+- A request whose acknowledge the node has seen is answered with the core's
+  response. A ``CTX_CTRL`` write answered so is still cleared by a reset
+  that follows it.
+- After the core reset ends, the core takes a request only once it has seen
+  the request line low in a sample taken after the reset, which reaches it
+  in the third cycle. A request from before the reset is therefore never
+  replayed, and neither is one raised during the reset or in the first cycle
+  after it.
+- A request that is high in that first sample is answered with ``error``
+  64 cycles after the reset, without being carried out.
+
+An answer with ``error`` to a request that met a core reset therefore means
+that the request was not carried out after the reset. A ``CTX_CTRL`` write
+so answered has no effect after the reset, and a write to ``CTX_PC`` or a
+park record either took effect before the reset or did not take effect.
 
 A ring reset drops the request line and the node's state, and the core then
 returns its acknowledge to idle and keeps its configuration. The ring

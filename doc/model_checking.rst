@@ -228,7 +228,8 @@ The models fix the following rules, which the RTL must follow.
 - The wait mask is updated as the registered mask less this cycle's clears,
   plus the bits set by the park from the scoreboard at the end of the cycle.
   Setting the bit before removing the clear loses the wakeup.
-- A MISS for a full scoreboard counts the allocation made in cycle p+1. A
+- A MISS on a full scoreboard counts the allocation of a read accepted in
+  cycle p, and not that of a read accepted in cycle p+1. A
   younger load that the pipeline then cancels releases the park.
 - Writes to one register take effect in acceptance order. An older
   writeback accepted after the return of a younger load to the same register

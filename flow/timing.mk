@@ -71,7 +71,8 @@ rc-regression: $(TIMING_DIR)/groute_slack.txt $(EXTRACTED_SPEF)
 	  $(OPENROAD) -log $(TIMING_DIR)/rc_regression.log scripts/rc_regression.tcl
 
 # The check must fail on an estimate with M5 capacitance halved, on a SPEF of the same route with
-# every R and C scaled by 1.5 put in place of its own, and on a missing database.
+# every R and C scaled by 1.5 put in place of its own, on the platform's single placement value
+# and on a missing database.
 rc-correlation-bad:
 	@mkdir -p $(BAD_DIR)
 	$(MAKE) $(EXTRACTED_SPEF)
@@ -82,10 +83,14 @@ rc-correlation-bad:
 	  $(OPENROAD) scripts/rc_correlation.tcl > $(BAD_DIR)/check_rc_light.log
 	grep -q '^FAIL rc_correlation: estimate over extracted off by more than 5% on .*M5 capacitance 0\.[3-5]' $(BAD_DIR)/check_rc_light.log
 	grep -q '^FAIL rc_correlation: .* nets differ from the SPEF' $(BAD_DIR)/check_rc_light.log
+	! ROUTE_DB=$(ROUTE_DB) SPEF_OUT=$(BAD_DIR)/rc_platform.spef TABLE=$(BAD_DIR)/rc_platform.txt \
+	  LAYER_RC=tests/cases/layer_rc_platform_wire.tcl RCX_RULES=$(RCX_RULES) \
+	  $(OPENROAD) scripts/rc_correlation.tcl > $(BAD_DIR)/check_rc_platform.log
+	grep -q '^FAIL rc_correlation: placement and clock-tree estimate .*signal horizontal resistance 1\.[5-8]' $(BAD_DIR)/check_rc_platform.log
 	! ROUTE_DB=$(BAD_DIR)/missing.odb SPEF_OUT=$(BAD_DIR)/rc_missing.spef TABLE=$(BAD_DIR)/rc_missing.txt $(TIMING_ENV) \
 	  $(OPENROAD) scripts/rc_correlation.tcl > $(BAD_DIR)/check_rc_missing.log
 	grep -q '^FAIL inputs' $(BAD_DIR)/check_rc_missing.log
-	@echo "rc-correlation-bad: the light M5 estimate, the scaled SPEF and the missing database all fail"
+	@echo "rc-correlation-bad: the light M5 estimate, the scaled SPEF, the platform's placement estimate and the missing database all fail"
 
 endpoint-slack: $(TIMING_DIR)/groute_slack.txt $(TIMING_DIR)/route_slack.txt
 	ESTIMATE_TABLE=$(TIMING_DIR)/groute_slack.txt EXTRACTED_TABLE=$(TIMING_DIR)/route_slack.txt \
