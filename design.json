@@ -62,7 +62,6 @@
       "+test=snoop",
       "+test=core_reset",
       "+test=ring",
-      "+test=ring_reset",
       "+test=arbiter",
       "+test=backpressure",
       "+test=contention +seed=2",

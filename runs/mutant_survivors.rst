@@ -3,7 +3,7 @@ Surviving mutants of the mutation check
 
 The mutation check left two mutants alive, both thought to change no output.
 In ``ctx_config`` the mutant replaces ``park_access`` by 0 in
-``accepted && !park_access`` on line 121, the branch that answers a request
+``accepted && !park_access`` on line 123, the branch that answers a request
 without a park access. In ``ctx_rf_bank`` the mutant sets the condition of the
 age-bit update ``newer <= alloc[entry] ? 4'b0000 : newer | alloc`` to 1, so
 the bits change in every cycle and not only with ``ret_valid``. The condition

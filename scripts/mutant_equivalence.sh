@@ -158,9 +158,9 @@ judge_survivor() {
 }
 
 if [ "$mode" = survivors ]; then
-  label="rtl/ctx_config.v:121 park_access stuck at 0"
-  prove_mutant config_park_access_low rtl/ctx_config.v 121 \
-    "121s/accepted && !park_access/accepted \&\& !1'b0/" "$label" rtl/ctx_sync.v
+  label="rtl/ctx_config.v:123 park_access stuck at 0"
+  prove_mutant config_park_access_low rtl/ctx_config.v 123 \
+    "123s/accepted && !park_access/accepted \&\& !1'b0/" "$label" rtl/ctx_sync.v
   judge_survivor config_park_access_low rtl/ctx_config.v "$label" tb/ctx_config_tb.v rtl/ctx_sync.v
 
   # The same pair with the response compared only while the acknowledge is
@@ -221,11 +221,11 @@ if [ "$mode" = survivors ]; then
     "62s/if (ret_valid)/if (1'b1)/" "$label" $cases/ctx_rf_macro_cut.sv
   judge_survivor rf_bank_newer_always rtl/ctx_rf_bank.v "$label"
 else
-  prove_mutant config_park_access_high rtl/ctx_config.v 121 \
-    "121s/accepted && !park_access/accepted \&\& !1'b1/" "rtl/ctx_config.v:121 park_access stuck at 1" rtl/ctx_sync.v
+  prove_mutant config_park_access_high rtl/ctx_config.v 123 \
+    "123s/accepted && !park_access/accepted \&\& !1'b1/" "rtl/ctx_config.v:123 park_access stuck at 1" rtl/ctx_sync.v
   [[ $verdict == "NOT EQUIVALENT"* ]] || status=1
 
-  label="rtl/ctx_config.v:121 park_access stuck at 1, at the ring ports"
+  label="rtl/ctx_config.v:123 park_access stuck at 1, at the ring ports"
   dir=$work_dir/config_park_access_high
   if [ -r "$dir/pair.sby" ] && make_ring_pair "$dir"; then
     echo "$label: bounded search"

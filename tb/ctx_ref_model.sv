@@ -255,6 +255,7 @@ module ctx_ref_model #(
   logic [31:0] config_data;
   bit config_reset_overlap = 0;
   bit config_frozen = 0;
+  bit config_renewed = 0;
   realtime config_raise_time = 0.0;
   bit config_park_read = 0;
   logic [31:0] config_values [$];
@@ -578,6 +579,7 @@ module ctx_ref_model #(
     credit_pulses_since_reset = 0;
     if (config_active)
       config_reset_overlap = 1;
+    config_renewed = 0;
 
     // A read whose request line rose before this reset was carried out before
     // it or is answered with error, so values from after it are not valid.
@@ -780,6 +782,7 @@ module ctx_ref_model #(
     config_any_value = 0;
     config_reset_overlap = core_in_reset;
     config_frozen = 0;
+    config_renewed = 0;
     config_park_read = 0;
     config_active = 1;
     if (config_kind < 0)
@@ -844,6 +847,7 @@ module ctx_ref_model #(
     int c;
     c = config_context;
     config_active = 0;
+    config_renewed = 0;
     if (config_park_read)
       steal_allowance = 0;
     if (config_kind < 0 || !config_write)
@@ -866,6 +870,14 @@ module ctx_ref_model #(
   task automatic end_config(bit lost, bit error_seen);
     int c;
     c = config_context;
+
+    // a write raised after the core reset is an ordinary request
+    if (config_renewed && error_seen && !lost) begin
+      fail($sformatf("write of %h to %h raised after the core reset answered with error%s", config_data, config_address,
+        config_kind == 1 && config_data[0] && enabled[c] ? " yet carried out" : ""));
+      cancel_config();
+      return;
+    end
     config_active = 0;
     if (config_park_read)
       steal_allowance = 0;
@@ -1397,6 +1409,14 @@ module ctx_ref_model #(
       config_start = 0;
       begin_config();
     end
+
+    // a write whose request line rises after the first sample out of reset is
+    // new to the core, so it begins again on the state after the reset
+    if (reset_end_cycle == t && config_active && config_write && config_reset_overlap &&
+        $realtime < config_raise_time + 0.0005) begin
+      begin_config();
+      config_renewed = 1;
+    end
     if (config_active && !config_write && !config_frozen)
       sample_config_read();
 
@@ -1646,7 +1666,7 @@ module ctx_ref_model #(
     end
     if (kind < 0 && !frame.error)
       fail($sformatf("ring access to unmapped address %h answered without error", node_request.address));
-    if (kind >= 0 && frame.error && !core_reset_since(node_take_time) && !config_reset_overlap)
+    if (kind >= 0 && frame.error && !core_reset_since(node_take_time) && !config_reset_overlap && !config_renewed)
       fail($sformatf("ring access to %h answered with error", node_request.address));
     if (frame.error)
       ring_errors_seen++;

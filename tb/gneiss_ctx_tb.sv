@@ -1919,6 +1919,110 @@ module gneiss_ctx_tb;
     $display("ring: %0d frames passed, %0d answers", model.ring_passed, model.ring_responses);
   endtask
 
+  // short core reset swept across a ring write of a context's control
+  task automatic test_ring_reset();
+    int c;
+    logic [11:0] control_address;
+    logic [11:0] pc_address;
+    logic [31:0] written;
+    int clean_answers;
+    int error_answers;
+    c = 12;
+    control_address = 12'h100 + c;
+    pc_address = 12'h200 + c;
+    written = control_word(1, 1, 1);
+    clean_answers = 0;
+    error_answers = 0;
+
+    // the collector may hold frames from before the first ring reset acted
+    ring_answers.delete();
+
+    // the reset starts 0 to 19.8 ns after the edge that drives the frame, so it
+    // reaches the core before the request line rises 20 ns after that edge and
+    // no write can land ahead of it
+    for (int step = 0; step < 100; step++) begin
+      logic [31:0] pc;
+      logic [31:0] answer;
+      logic [31:0] value;
+      bit answer_error;
+      bit error;
+      bit found;
+      realtime start;
+      realtime hold;
+      longint trial_cycle;
+      longint released;
+      longint first;
+      string label;
+
+      // disabled context with a fresh resume pc
+      pc = 32'h4c00_0000 + step * 4;
+      ring_write(pc_address, pc);
+      wait_quiet(20);
+      trial_cycle = now;
+      hold = period_ns * (3.5 + 0.5 * (step % 5));
+      label = $sformatf("reset %0.1f ns after the write frame, %0.1f cycles long", step * 0.2, hold / period_ns);
+
+      // write frame, reset pulse
+      @(negedge ring_clk);
+      ring_slots.push_back(request_frame(1, control_address, written));
+      @(posedge ring_clk);
+      start = $realtime;
+      fork
+        wait_answer(1, control_address, answer, answer_error, found);
+        begin
+          #(step * 0.2);
+          clear_clock_edge();
+          rst_n = 0;
+          #(hold);
+          clear_clock_edge();
+          rst_n = 1;
+        end
+      join
+      expect_true(request_edge == start, $sformatf("%s: write frame not driven at the expected edge", label));
+      if (!found) begin
+        expect_true(0, $sformatf("%s: no answer to the write", label));
+        break;
+      end
+      expect_true(answer == written, $sformatf("%s: write answer carries %h", label, answer));
+
+      // read of the pc right behind the answer
+      ring_slots.push_back(request_frame(0, pc_address, 0));
+      wait_answer(0, pc_address, value, error, found);
+      expect_true(found && !error && value == pc,
+        $sformatf("%s: pc read behind a write answer with error %0d: found %0d error %0d data %h, expected %h", label,
+          answer_error, found, error, value, pc));
+
+      // control after the reset
+      while (pipe_read_ready !== 1'b1)
+        @(negedge clk);
+      released = ready_rise_cycle;
+      ring_access(0, control_address, 0, value, error, 0);
+      expect_true(!error, $sformatf("%s: control read answered with error", label));
+      wait_cycles(4);
+      first = first_issue(c, trial_cycle, now);
+      if (answer_error) begin
+        error_answers++;
+        expect_true(value == 0, $sformatf("%s: write answered with error, control reads %h", label, value));
+        expect_true(first < 0, $sformatf("%s: write answered with error, context issued in cycle %0d", label, first));
+      end else begin
+        clean_answers++;
+        expect_true(value == written, $sformatf("%s: write answered without error, control reads %h", label, value));
+        expect_true(first >= released, $sformatf("%s: context not issued after a clean write", label));
+        if (first >= released)
+          expect_resume_issue(c, first, pc, label);
+      end
+
+      // disable, drain
+      ring_write(control_address, control_word(0, 0, 0));
+      repeat (8) @(negedge ring_clk);
+      expect_true(ring_answers.size() == 0, $sformatf("%s: %0d answers left over", label, ring_answers.size()));
+      ring_answers.delete();
+    end
+
+    $display("ring writes cut by a short core reset: %0d answered clean, %0d with error", clean_answers, error_answers);
+    expect_true(clean_answers > 0 && error_answers > 0, "the reset sweep missed one of the two answers");
+  endtask
+
   // select arbiter
   task automatic test_arbiter();
     longint p;
@@ -2373,8 +2477,12 @@ module gneiss_ctx_tb;
       "loads": test_loads();
       "park": test_park();
       "snoop": test_snoop();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_ring_reset();
+      end
       "ring": test_ring();
+      "ring_reset": test_ring_reset();
       "arbiter": test_arbiter();
       "backpressure": test_backpressure();
       "contention": test_contention();
