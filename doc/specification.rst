@@ -354,7 +354,7 @@ follow the clock tree.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0c63dc8. From then on an RTL change needs a
+The RTL is frozen at commit 177d820. From then on an RTL change needs a
 reason from a report, a review or a failing test, and its commit names that
 reason. The outline at freeze (198.882 x 132.570 um, 26,366 um2) is held as
 a die-area goal of the sign-off configuration.
