@@ -570,17 +570,19 @@ Register ring
 -------------
 
 Frames travel one slot per ``ring_clk`` cycle and pass the node with two
-cycles of latency. A frame that is a response, or a request for another node,
-leaves unchanged. A request for ``NODE_ID`` is taken off the ring, leaving an
-empty slot, when the node is idle and the core is out of reset, and the node
-later answers it with a response frame (same ``write``, ``node`` =
-``NODE_ID``, same ``addr``, read data or the write data, ``error``) in the
-first empty slot that follows. The node carries one request at a time and stays busy until the core's
-acknowledge has returned low. A request for ``NODE_ID`` that arrives while
-the node is busy, or while the core is in reset, is turned into a response
-with ``error`` set in its own slot, keeping its data. A read that the node has taken and
-answers with ``error`` carries zero data, and a write response echoes its data. A write
-to a read-only register is ignored and answered without ``error``.
+cycles of latency. A frame that is a response, or a request for another
+node, leaves unchanged. A request for ``NODE_ID`` is taken off the ring,
+leaving an empty slot, when the node is idle and its copy of the core reset
+shows no reset, and the node later answers it with a response frame (same
+``write``, ``node`` = ``NODE_ID``, same ``addr``, read data or the write
+data, ``error``) in the first empty slot that follows. The node carries one
+request at a time and stays busy until the core's acknowledge has returned
+low. A request for ``NODE_ID`` that arrives while the node is busy, or while
+its copy of the core reset shows the reset (Resets), is turned into a
+response with ``error`` set in its own slot, keeping its data. A read that
+the node has taken and answers with ``error`` carries zero data, and a write
+response echoes its data. A write to a read-only register is ignored and
+answered without ``error``.
 
 The request crosses to ``clk`` as a four-phase handshake. Address, data and
 direction are held in ``ring_clk`` registers while the request is high, and
