@@ -100,10 +100,11 @@ if {$corner eq ""} {
 }
 
 # port slack and port-register latency
-# The SDC is read as signed off, with the extracted parasitics of the corner.
+# The SDC is read as signed off, after the extracted parasitics of the corner, because its port
+# budgets count from the mean clock arrival that it measures when it is read.
 set ::clock_tree_built 1
-read_sdc $sdc_file
 read_spef $spef
+read_sdc $sdc_file
 
 proc interface {port} {
   switch -glob $port {
