@@ -266,7 +266,7 @@ detailed router meets. The crossings over a macro are through wires,
 because its pins lie on its west edge and no pin is reached over it. The
 few markers that the router can leave at a macro's edge are rerouted by
 the repair stage. From run R6 on, every closure route with macros at 85
-to 91.5% has ended at zero markers, directly (runs R7, R9 and G10) or
+to 91.5% has ended at zero markers, directly (runs R7, R9, G10 and R10) or
 after the repair stage rerouted the nets of the router's last markers (R6
 and R8). The route stalled on run R2 at 90%, while global routing still
 counted the tracks beside the straps as free, and on runs R4 and R5 at the
@@ -275,37 +275,33 @@ existed.
 The busiest macros stand between bank channels and the operand merge north
 of the keep-out:
 
-.. list-table:: M6 over the macros at global route (run G12)
+.. list-table:: M6 over the macros at global route (run R10)
    :header-rows: 1
 
    * - Macro
      - Crossings
      - Free tracks
      - Load
-   * - bank 2, second macro
-     - 421.6
-     - 499
-     - 84.5%
    * - bank 5, first macro
-     - 416.6
+     - 425.7
      - 499
-     - 83.5%
+     - 85.3%
    * - bank 4, first macro
-     - 379.9
+     - 375.9
      - 499
-     - 76.1%
-   * - bank 3, second macro
-     - 305.6
+     - 75.3%
+   * - bank 2, second macro
+     - 369.4
      - 499
-     - 61.2%
+     - 74.0%
    * - park store
-     - 250.0
+     - 265.9
      - 412
-     - 60.7%
+     - 64.5%
    * - every other macro
-     - at most 278.9
+     - at most 278.0
      - 499
-     - at most 55.9%
+     - at most 55.7%
 
 The supply pins are the M9 straps themselves, 1.6 um wide and the full
 height of the die, VDD and VSS alternating with a pair every 10.8 um. The
