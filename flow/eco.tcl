@@ -186,28 +186,6 @@ if {$phase eq "repair"} {
     [format %.1f [expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}]] ps"
   use_mode func
 
-  # hold margin before a full route
-  # A changed cell sends the block through a full route from its guides, which moves hold slack by
-  # a few ps: on R10 an input path that this repair had left above zero read -3.5 ps at FF after
-  # that route. Hold is then repaired again to the 10 ps margin of global routing.
-  set netlist_changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-      set netlist_changed 1
-      break
-    }
-  }
-  if {$netlist_changed && $hold_margin < 10} {
-    unset_case_analysis [get_ports scan_en]
-    set changed [repair_timing -hold -hold_margin 10]
-    use_mode shift
-    set changed [expr {[repair_timing -hold -hold_margin 10] || $changed}]
-    use_mode func
-    puts "eco: hold repaired again to 10 ps before the full route, changed the netlist: $changed, worst hold slack at ff\
-      [format %.1f [expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}]] ps"
-  }
-
   # legalise new and resized cells
   set moved {}
   set locked {}
