@@ -673,7 +673,36 @@ timed on OpenRCX's extraction at each corner by the sign-off run.
      - 13,522
      - closure_route.rst
 
-Run R9 is the closure run of record: one make signoff from a fresh clone
+   * - R10
+     - RTL and flow 177d820 (the clone moved to 04a3ec2, bench and documents only, during placement), one make signoff from a fresh clone and an empty build, 8 threads
+     - synthesis to sign-off
+     - +34.2
+     - 0
+     - -3.0 at FF (1 endpoint, lret_data[4])
+     - 0 (M6 over the macros at most 85.3%)
+     - 0 router markers after 7 iterations; repair stage added 1 hold buffer and routed the block again (0 after 8 iterations); 0 deck markers; SIGNOFF FAIL (slack, record)
+     - 13,467
+     - layout_r10.rst
+   * - R11
+     - 67d372b (repair stage repairs hold to 10 ps before a full route) on R10's build up to the detailed route, make signoff, 8 threads
+     - post-route repair (failed)
+     - not timed
+     - not timed
+     - 10.0 at FF before the route (87 hold buffers), not timed after it
+     - 0
+     - 1 router marker after the repair's full route (M2 spacing to the keep-out obstruction), stage failed
+     - not recorded
+     - layout_r10.rst
+Run R10 is the layout of the RTL frozen at 177d820: one make signoff from
+a fresh clone and an empty build, with the placement estimate per direction
+and global routing in one pass. Its sign-off left one hold miss at FF
+(-3.0 ps on an input path, after the repair stage's full route), which
+stands in the pending list; its figures are in signoff.csv (``signoff run
+--record`` on R10's build). Run R11 repeated its repair stage with a hold
+margin and stopped on one router marker at the keep-out's edge
+(layout_r10.rst).
+
+Run R9 was the closure run of record of the RTL frozen at 0c63dc8: one make signoff from a fresh clone
 and an empty build with the layer values read on R6 in the flow, signed
 off with SIGNOFF PASS, RC correlation passing within 1.2% on every signal
 layer, and every figure equal to scratch run G10's; its figures are in
@@ -700,9 +729,9 @@ routing, DRC, LVS, setup, hold at FF, slew, port buffers and IR drop
 Synthesis sizes are in synthesis_sizes.csv and sizing.rst. The files
 place_*.txt are excerpts of run P7, cts_*.txt
 are excerpts of run C3, and groute_congestion.txt of run G3. route.png is
-the routed layout of run R9 (drawn by flow/finish.tcl, halved by scripts/png_shrink.py), place.png that of
-P11, signoff_r3_summary.txt the verdict lines of R3's sign-off runs and
-signoff_r5_summary.txt, signoff_r6_summary.txt, signoff_r8_summary.txt and
-signoff_r9_summary.txt those of R5's, R6's, R8's and R9's.
+the routed layout of run R10 (drawn by flow/finish.tcl, halved by scripts/png_shrink.py) and place.png its
+placed layout (drawn by flow/place.tcl, halved), signoff_r3_summary.txt the verdict lines of R3's sign-off runs and
+signoff_r5_summary.txt, signoff_r6_summary.txt, signoff_r8_summary.txt,
+signoff_r9_summary.txt and signoff_r10_summary.txt those of R5's, R6's, R8's, R9's and R10's.
 signoff_summary.txt and route_worst_path.txt are excerpts of R2's sign-off
 run.
