@@ -67,7 +67,7 @@ route of the frozen RTL, in runs/).
 
 The signal estimate of placement and the clock tree holds within 2% in both
 directions. The platform's single value, which the flow applied before R10,
-reads 1.69 and 1.21 times the extracted resistance in the two directions
+reads 1.68 and 1.21 times the extracted resistance in the two directions
 (``make rc-correlation-bad``).
 
 The clock estimate is one value for both directions, taken from M5, where
