@@ -6,16 +6,16 @@ Gneiss-CTX is delivered to the chip as one hard block, ``gneiss_ctx``, of
 south edges and on M6 along the west edge, its supply pins are the M9 straps,
 and a square keep-out inside it is left open on M1 to M4 for the chip's
 process and thermal monitor. Each of the 468 signal ports other than the two
-clocks is buffered inside the block by a ``BUFx4_ASAP7_75t_L``.
+clocks connects to exactly one cell inside the block, a buffer. On R10 it is
+a ``BUFx4_ASAP7_75t_L`` at 460 ports and the SLVT ``BUFx4_ASAP7_75t_SL`` at
+``pipe_read_context[3]`` and five bits of ``pipe_wb_context``. The inputs
+``pipe_read_rs1[0]`` and ``pipe_read_rs2[0]`` each drive a
+``BUFx12f_ASAP7_75t_L``.
 
-The figures come from the routed layout of run R6, the frozen RTL (commit
-0c63dc8) built by ``make route`` at commit 0efe9c4 and ``make signoff`` at
-commit 11d87ff in one clone. Up to the detailed route R6
-repeats run R5 bit for bit, and the detailed route stopped at iteration 30
-with five violations. The post-route repair rerouted the seven nets of those
-violations, with every routed net further than 3 um from them held as fixed
-wiring, and left none. R6 is signed off with the verdict SIGNOFF PASS, and
-every check that applies passes, routing and LVS included. The lock, frozen,
+The figures come from the routed layout of run R10, the RTL frozen at commit
+177d820, built by one ``make signoff THREADS=8`` from a fresh clone with an
+empty build, with the flow at 177d820. Its sign-off gives SIGNOFF OPEN, with
+every check passing except one hold miss at FF (Known limits). The frozen,
 antenna, rebuilt, levels and faults checks do not apply to this block. The
 views were built from the final database by ``make views`` and read by the
 scripts named below, and the sign-off figures come from the sign-off run of
@@ -68,10 +68,10 @@ clock the timer takes the insertion delay out of every arc again. The arcs are
 made without on-chip variation derates and without outside load. An output
 table is indexed by the total capacitance of the output net. The pin
 capacitance of each output in the model is the block's wire load, so the
-table is read at that load plus the load of the chip. The block was signed off with 5% early and late derates on
-cells and nets and 10% on the register files. The chip must apply its
-derate to the model's arcs, and paths through a register file carry a
-further 5% that the model does not hold.
+table is read at that load plus the load of the chip. Sign-off times the block
+with 5% early and late derates on cells and nets and 10% on the register
+files. The chip must apply its derate to the model's arcs, and paths through a
+register file carry a further 5% that the model does not hold.
 
 ``make check-views`` reads the abstract and each timing model back into
 OpenROAD, with the block as a macro in a generated wrapper, and compares the
@@ -81,11 +81,11 @@ outside delay, load, derate or exception. The tolerance is 10 ps, a third of
 the ``clk`` setup uncertainty. The check also verifies that every pin of the
 layout is in the abstract on its own layer and shapes, that VDD and VSS are on
 M9 only, and that the keep-out is open on M1 to M4 and the rest of the block
-obstructed. On R6 the check passed, and ``make check-views-bad`` saw it fail
+obstructed. On R10 the check passed, and ``make check-views-bad`` saw it fail
 on a model with a short setup arc, on an abstract that covers the keep-out
 and on a missing model.
 
-.. list-table:: Worst setup and clock-to-output of each interface, run R6, no outside load or derate
+.. list-table:: Worst setup and clock-to-output of each interface, run R10, no outside load or derate
    :header-rows: 1
 
    * - Ports
@@ -99,75 +99,75 @@ and on a missing model.
      - in
      - 147
      - setup
-     - 320.5
-     - 222.4
-     - 170.0
+     - 266.0
+     - 174.8
+     - 136.6
    * - ``pipe_*``
      - out
      - 109
      - clock to output
-     - 671.2
-     - 523.1
-     - 463.6
+     - 692.8
+     - 526.8
+     - 456.8
    * - ``lret_*``
      - in
      - 44
      - setup
-     - 65.1
-     - 36.3
-     - 25.4
+     - 60.2
+     - 45.6
+     - 40.0
    * - ``lret_credit``
      - out
      - 1
      - clock to output
-     - 383.2
-     - 280.6
-     - 222.8
+     - 373.9
+     - 279.8
+     - 226.8
    * - ``snoop_*``
      - in
      - 33
      - setup
-     - -57.8
-     - -63.6
-     - -62.3
+     - -90.3
+     - -79.6
+     - -72.7
    * - ``ring_*``
      - in
      - 57
      - setup
-     - 47.5
-     - 24.4
+     - 49.4
+     - 25.1
      - 12.7
    * - ``ring_*``
      - out
      - 56
      - clock to output
-     - 218.8
-     - 158.0
-     - 124.1
+     - 214.8
+     - 157.1
+     - 125.4
    * - ``scan_*``
      - in
      - 9
      - setup
-     - 24.9
-     - 10.3
-     - 2.1
+     - 25.3
+     - 10.4
+     - 1.4
    * - ``scan_*``
      - out
      - 9
      - clock to output
-     - 460.1
-     - 343.3
-     - 277.3
+     - 466.4
+     - 349.1
+     - 282.3
    * - ``rst_n``
      - in
      - 1
      - setup
-     - -160.0
-     - -128.9
-     - -111.9
+     - -175.2
+     - -143.3
+     - -125.8
 
-On R6 the models and the block agree to 0.05 ps at every timed port of
-every corner. ``scan_en`` and ``test_mode`` are held at 0 in the functional
+On R10 the models and the block agree to within 0.05 ps at every timed port
+of every corner. ``scan_en`` and ``test_mode`` are held at 0 in the functional
 mode and have no arcs. ``ring_rst_n`` is counted with ``ring_*``.
 
 Pins
@@ -179,7 +179,7 @@ edge. The table gives the span of the pin centres of each port along its
 edge (x on the north and south edges, y on the west edge). It is printed by
 ``openroad -exit scripts/check_views_ports.tcl`` from the final database.
 
-.. list-table:: Signal pins
+.. list-table:: Signal pins, run R10
    :header-rows: 1
 
    * - Port
@@ -531,15 +531,16 @@ the core domain and both clock pins of every macro. ``ring_clk`` enters on the
 west edge among the ring pins and drives the ring node and the synchronizers
 into the ring domain. The two clocks are asynchronous, and every crossing is
 synchronized inside the block. The insertion delay is the range of the rising
-clock tree paths in the timing models. The clock tree of R6 is that of run
-C7, bit for bit, as were those of R3 and R5. At sign-off of R6 the block met
-setup by 22.3 ps at SS, 252.7 ps at TT and 329.4 ps at FF, and hold by 3.0 ps
-at FF, 13.8 ps at TT and 25.3 ps at SS. The clock skew was 48.5 ps, and the
-registers next to the ``clk`` ports lay within 26.3 ps of their mean latency
-at SS, 23.6 ps at TT and 22.1 ps at FF (means of 256, 190 and 154 ps). No
-pin exceeds the 320 ps slew limit at any corner, and the worst is 276.9 ps at SS.
+clock tree paths in the timing models. At sign-off of R10 the block meets
+setup by 34.2 ps at SS, 264.5 ps at TT and 305.5 ps at FF. It meets hold by
+7.1 ps at SS and 2.0 ps at TT, and misses it by 3.0 ps at FF on one endpoint,
+from ``lret_data[4]`` to ``u_return_queue.slot[5].data[4]_reg``. The clock
+skew is 52.4 ps, and the registers next to the ``clk`` ports lie within
+21.0 ps of their mean latency at SS, 18.7 ps at TT and 18.0 ps at FF (means
+of 283, 208 and 167 ps). No pin exceeds the 320 ps slew limit at any corner,
+and the worst is 310.2 ps at SS.
 
-.. list-table::
+.. list-table:: Clocks, with the insertion delay of the timing models of run R10
    :header-rows: 1
 
    * - Clock
@@ -553,16 +554,16 @@ pin exceeds the 320 ps slew limit at any corner, and the worst is 276.9 ps at SS
      - North, M5, x = 99.420 um
      - 1111
      - 33
-     - 191.4 to 253.1
-     - 148.1 to 200.6
-     - 123.7 to 170.8
+     - 183.6 to 250.6
+     - 144.6 to 197.7
+     - 122.3 to 168.3
    * - ``ring_clk``
      - West, M6, y = 51.472 um
      - 10000
      - 300
-     - 58.9 to 80.7
-     - 44.4 to 64.1
-     - 37.0 to 55.9
+     - 59.0 to 82.6
+     - 44.7 to 66.2
+     - 37.3 to 58.2
 
 Port budgets
 ~~~~~~~~~~~~
@@ -620,7 +621,7 @@ functional mode, timed as signed off with the SPEF of each corner, and the
 range of clock latency at the registers next to those ports. It is printed by
 ``scripts/check_views_ports.tcl`` with ``CORNER`` and ``SPEF`` set.
 
-.. list-table:: Worst port slack, functional mode, run R6
+.. list-table:: Worst port slack, functional mode, run R10
    :header-rows: 1
 
    * - Ports
@@ -635,118 +636,118 @@ range of clock latency at the registers next to those ports. It is printed by
    * - ``lret_*``
      - in
      - 44
-     - 194.9
-     - 27.1
-     - 270.3
-     - 31.8
-     - 318.0
-     - 20.3
+     - 187.3
+     - 7.1
+     - 264.5
+     - 2.0
+     - 305.5
+     - -3.0
    * - ``lret_*``
      - out
      - 1
-     - 342.9
-     - 146.5
-     - 415.6
-     - 86.2
-     - 446.0
-     - 59.8
+     - 363.2
+     - 129.8
+     - 411.2
+     - 89.3
+     - 438.0
+     - 65.7
    * - ``pipe_*``
      - in
      - 147
-     - 91.4
-     - 23.6
-     - 239.9
-     - 33.0
-     - 331.4
-     - 15.1
+     - 136.0
+     - 9.3
+     - 295.5
+     - 7.9
+     - 368.5
+     - 0.8
    * - ``pipe_*``
      - out
      - 109
-     - 206.0
-     - 105.1
-     - 315.3
-     - 58.2
-     - 347.3
-     - 40.9
+     - 193.2
+     - 112.6
+     - 316.9
+     - 77.2
+     - 350.6
+     - 55.9
    * - ``ring_*``
      - in
      - 56
-     - 5558.3
-     - 25.4
-     - 5603.7
-     - 14.4
-     - 5627.0
-     - 6.9
+     - 5555.7
+     - 25.5
+     - 5602.2
+     - 14.6
+     - 5625.9
+     - 7.6
    * - ``ring_*``
      - out
      - 56
-     - 5541.5
-     - 94.4
-     - 5589.9
-     - 64.6
-     - 5617.8
-     - 47.1
+     - 5546.2
+     - 93.5
+     - 5591.5
+     - 63.6
+     - 5617.4
+     - 46.1
    * - ``ring_rst_n``
      - in
      - 1
-     - 9945.2
+     - 9943.2
      - -
-     - 9962.9
+     - 9962.1
      - -
-     - 9973.3
+     - 9972.8
      - -
    * - ``rst_n``
      - in
      - 1
-     - 1053.1
+     - 1055.2
      - -
-     - 1071.5
+     - 1073.1
      - -
-     - 1082.1
+     - 1083.5
      - -
    * - ``snoop_*``
      - in
      - 33
-     - 323.0
-     - 42.7
-     - 374.4
-     - 39.8
-     - 409.4
-     - 24.7
-   * - ``scan_*[0:7]``
+     - 344.7
+     - 26.2
+     - 395.6
+     - 13.9
+     - 423.5
+     - 5.5
+   * - ``scan_*[0-7]``
      - in
      - 8
-     - 694.6
-     - 35.6
-     - 732.8
-     - 33.9
-     - 765.1
-     - 25.1
-   * - ``scan_*[0:7]``
+     - 701.0
+     - 23.1
+     - 753.8
+     - 9.3
+     - 783.2
+     - 3.5
+   * - ``scan_*[0-7]``
      - out
      - 8
-     - 617.7
-     - 131.9
-     - 705.0
-     - 78.4
-     - 743.7
-     - 56.9
+     - 621.0
+     - 131.4
+     - 693.6
+     - 90.7
+     - 734.7
+     - 66.9
    * - ``scan_*[8]``
      - in
      - 1
-     - 9381.9
-     - 36.6
-     - 9418.6
-     - 17.6
-     - 9438.1
+     - 9380.8
+     - 37.5
+     - 9417.7
+     - 17.9
+     - 9437.6
      - 9.0
    * - ``scan_*[8]``
      - out
      - 1
-     - 9355.7
-     - 112.5
-     - 9400.1
-     - 78.0
+     - 9355.4
+     - 112.9
+     - 9399.9
+     - 78.1
      - 9424.9
      - 57.7
 
@@ -755,7 +756,7 @@ the driving cell of the clock port and the derates of the SDC, so it stands
 above the insertion delay of the models. The reset pins reach every register
 of their domain and are left out.
 
-.. list-table:: Clock latency at the registers next to the ports, run R6
+.. list-table:: Clock latency at the registers next to the ports, run R10
    :header-rows: 1
 
    * - Ports
@@ -765,59 +766,59 @@ of their domain and are left out.
      - FF (ps)
    * - ``lret_*``
      - in
-     - 247.9 to 282.1
-     - 183.3 to 213.9
-     - 147.6 to 176.2
+     - 283.5 to 301.4
+     - 207.4 to 222.3
+     - 167.0 to 180.0
    * - ``lret_*``
      - out
-     - 257.7
-     - 191.1
-     - 154.5
+     - 291.4
+     - 214.7
+     - 174.2
    * - ``pipe_*``
      - in
-     - 248.0 to 278.6
-     - 184.3 to 211.4
-     - 147.8 to 174.6
+     - 281.8 to 304.4
+     - 206.8 to 226.4
+     - 166.9 to 185.4
    * - ``pipe_*``
      - out
-     - 248.0 to 262.1
-     - 184.3 to 195.7
-     - 147.8 to 159.2
+     - 286.0 to 298.7
+     - 209.5 to 220.4
+     - 169.0 to 178.9
    * - ``ring_*``
      - in
-     - 84.9 to 94.9
-     - 63.2 to 73.2
-     - 51.6 to 61.8
+     - 88.3 to 97.7
+     - 66.0 to 75.7
+     - 54.3 to 64.5
    * - ``ring_*``
      - out
-     - 84.4 to 93.8
-     - 62.7 to 72.1
-     - 51.1 to 60.8
+     - 83.6 to 97.3
+     - 61.1 to 75.3
+     - 49.2 to 64.1
    * - ``snoop_*``
      - in
-     - 248.5 to 275.3
-     - 183.2 to 206.4
-     - 147.0 to 169.1
+     - 286.1 to 294.9
+     - 208.3 to 215.6
+     - 166.7 to 173.4
    * - ``scan_*[0:7]``
      - in
-     - 244.9 to 258.4
-     - 181.6 to 193.3
-     - 146.3 to 157.9
+     - 283.8 to 293.2
+     - 207.0 to 215.2
+     - 166.4 to 173.9
    * - ``scan_*[0:7]``
      - out
-     - 244.7 to 278.3
-     - 181.5 to 210.9
-     - 146.2 to 174.0
+     - 285.1 to 298.9
+     - 209.0 to 222.2
+     - 168.4 to 181.4
    * - ``scan_*[8]``
      - in
-     - 94.9
-     - 73.2
-     - 61.8
+     - 96.6
+     - 74.8
+     - 63.6
    * - ``scan_*[8]``
      - out
-     - 92.2
-     - 70.2
-     - 58.7
+     - 92.6
+     - 70.5
+     - 59.0
 
 Resets
 ------
@@ -852,7 +853,7 @@ The block has one supply, VDD at 0.7 V typical (0.63 V at the SS corner), with
 ground VSS. Its supply pins are the vertical M9 straps of its mesh, 18 of each
 net at a pitch of 10.8 um, each 1.6 um wide.
 
-.. list-table:: Supply pins
+.. list-table:: Supply pins, run R10
    :header-rows: 1
 
    * - Net
@@ -878,10 +879,10 @@ The chip grid must connect to every M9 strap of both nets.
 
 Sign-off analyses the static drop inside the block at the typical corner, from
 the M9 straps, held at the ideal supply, to the cells. It uses the workload
-power of 129.1 mW with each register file at 1.5 mW. The Specification (section
+power of 129.2 mW with each register file at 1.5 mW. The Specification (section
 Power) allows 3% on each rail.
 
-.. list-table:: Static IR drop at sign-off, run R6
+.. list-table:: Static IR drop at sign-off, run R10
    :header-rows: 1
 
    * - Net
@@ -894,14 +895,14 @@ Power) allows 3% on each rail.
      - ``u_park_store.u_macro.depth.u_ram`` at (128.81, 115.44) um
    * - VSS
      - 2.69
-     - 18.8
+     - 18.9
      - ``u_park_store.u_macro.depth.u_ram`` at (128.81, 115.44) um
 
 The drop of the chip grid up to the M9 straps adds to these figures. The chip
 must therefore hold the straps within its own share of the drop, which is what
 its limit leaves after the block's 2.40% on VDD and 2.69% on VSS. The reports
-``final_ir_VDD.rpt`` and ``final_ir_VSS.rpt`` of ``make views`` assume 145 mW
-and read 1.82% and 2.79% on R6. They are a flow estimate, and the sign-off
+``final_ir_VDD.rpt`` and ``final_ir_VSS.rpt`` of ``make views`` assume 143 mW
+and read 1.82% and 2.03% on R10. They are a flow estimate, and the sign-off
 figures above apply.
 
 Keep-out
@@ -910,17 +911,17 @@ Keep-out
 The keep-out is the square from (66.528, 56.700) to (112.428, 102.600) um,
 45.900 um on a side, with its centre at 45.0% of the width and 60.1% of the
 height. The layout check (``scripts/check_layout.tcl`` at the final stage)
-finds no instance, row or signal wire of the R6 layout in it on M1 to M4, and
+finds no instance, row or signal wire of the R10 layout in it on M1 to M4, and
 the final database has no supply shape or via there below M5. In the
 abstract the implant layers and M1 to M4 are open over the keep-out, so the
 monitor can be placed there as a fixed instance. The outline of the block is
 rectangular and the technology LEF defines no overlap layer, so the placer
 counts the whole outline as taken and the monitor must be placed by hand.
 
-The supply mesh of the block crosses the keep-out on M5 to M9 (18, 17, 4, 9
-and 9 shapes), and its signal routing may cross it on M5 to M7. The abstract
-obstructs M5 to M9 over the whole block, so nothing of the chip may be routed
-over the keep-out.
+On R10 the supply mesh of the block crosses the keep-out on M5 to M9 (18, 17,
+4, 9 and 9 shapes), and its signal routing may cross it on M5 to M7. The
+abstract obstructs M5 to M9 over the whole block, so nothing of the chip may
+be routed over the keep-out.
 
 Scan
 ----
@@ -929,11 +930,11 @@ There are nine chains of SDFH flops, which have only an inverted output, so a
 chain of odd length inverts. Chains 1 to 7 invert and chains 0 and 8 do not.
 Chains 0 to 7 shift on ``clk`` and chain 8 on ``ring_clk``, so no chain
 crosses between the clocks. The lengths are those that the layout check
-traced in the final layout of R6. The scan shift check
-(``scripts/scan_shift.sh``) shifted a pattern through every chain of R6 and
+traced in the final layout of R10. The scan shift check
+(``scripts/scan_shift.sh``) shifted a pattern through every chain of R10 and
 passed.
 
-.. list-table::
+.. list-table:: Scan chains, run R10
    :header-rows: 1
 
    * - Chain
@@ -971,8 +972,15 @@ Known limits
   open on M1 to M4 only, and those layers are obstructed all around it, while
   M5 to M9 are obstructed over it. Connections to the monitor need tracks
   reserved across the block.
-- Two of the project's own checks, the RC correlation and the endpoint
-  slack after global routing, fail on R6 (capacitance 7.1% light on M5 and
-  8.6% on M7; 68.4% of endpoints within 25 ps against 95%) and stand in
-  signoff/pending with their figures. They are not part of the sign-off
-  verdict.
+- On R10 the input ``lret_data[4]`` misses hold at FF by 3.0 ps against a
+  minimum outside delay of 0 (Port budgets). The chip must give that input
+  at least 3.0 ps of minimum delay outside the block at FF until a later
+  layout closes it. The miss stands in signoff/pending.
+- Two of the project's own checks fail on the detailed route of R10 and
+  stand in signoff/pending with their figures. The RC correlation finds the
+  M7 value 5.7% heavy in capacitance. The clock-tree estimate of the clock
+  wires reads 18.2% light in resistance horizontally and 32.1% vertically,
+  and in capacitance 6.9% light horizontally and 7.2% heavy vertically.
+  After global routing 85.74% of the endpoints lie within 25 ps of their
+  extracted slack, where 95% are required. Neither check is part of the
+  sign-off verdict.
